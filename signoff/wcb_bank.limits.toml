@@ -34,3 +34,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the 53% starting utilization gives the bank 154.332 x 172.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 26670

@@ -85,3 +85,9 @@ min = 900
 figure = "retire_entry_cycles"
 value = "bench_retire_cycles_per_line * bench_verify_entries"
 max = 64.0
+
+# Outline at RTL freeze: four banks at 53% starting utilization, the 110 um spine, the 10 um
+# channel between the banks of a column, and the 40 um south and 20 um north strips
+[[goal]]
+figure = "die_area_um2"
+max = 174105
