@@ -29,6 +29,16 @@ def fail(message):
     sys.exit(1)
 
 
+def plain(name):
+    # The name as the netlist means it. The database escapes brackets in a flattened name
+    # (a\[3\]), and a Verilog escaped identifier starts with a backslash, so drop every escape.
+    return re.sub(r"\\(.)", r"\1", name.strip())
+
+
+def find_inst(path):
+    return block.findInst(path) or block.findInst(re.sub(r"([\[\]])", r"\\\1", plain(path)))
+
+
 # Read the netlist, from the database or from Verilog on the kit's abstracts
 tech = Tech()
 design = Design(tech)
@@ -66,13 +76,13 @@ for bit, master, engine, path in rows:
     partition, _, inner = path.rpartition("/")
     if partition and args.level == "wcb_top":
         # A bank macro lies inside a partition, which the top holds as one instance
-        inst = block.findInst(partition)
+        inst = find_inst(partition)
         check(inst is not None and inst.getMaster().getName() == "wcb_bank",
               f"bit {bit}: partition {partition} of {path}")
     elif partition:
         partitions.setdefault(partition, set()).add((master, engine.rpartition("/")[2], inner))
     elif args.level != "wcb_bank":
-        inst = block.findInst(path)
+        inst = find_inst(path)
         check(inst is not None and inst.getMaster().getName() == master, f"bit {bit}: {master} {path}")
         check(engine in engines, f"bit {bit}: engine {engine}")
 
@@ -81,7 +91,7 @@ if partitions and args.level != "wcb_top":
     copies = list(partitions.values())
     check(all(copy == copies[0] for copy in copies), f"{len(copies)} partition copies list the same macros")
     for master, engine, path in sorted(copies[0]):
-        inst = block.findInst(path)
+        inst = find_inst(path)
         check(inst is not None and inst.getMaster().getName() == master, f"{master} {path}")
         check(engine in engines, f"engine {engine} of {path}")
 
@@ -132,7 +142,8 @@ for line in open(chain_map):
         continue
     if len(fields) != 7 or not fields[0].isdigit() or not fields[3].isdigit():
         fail(f"{chain_map}: unparsed line {line.strip()!r}")
-    index, length, inverting, first, last = int(fields[0]), int(fields[3]), fields[4], fields[5], fields[6]
+    index, length, inverting = int(fields[0]), int(fields[3]), fields[4]
+    first, last = plain(fields[5]), plain(fields[6])
     scan_in = block.findBTerm(f"scan_in[{index}]")
     if scan_in is None or scan_in.getNet() is None:
         check(False, f"chain {index}: scan_in[{index}] is missing or unconnected")
@@ -144,7 +155,7 @@ for line in open(chain_map):
     while ending is None:
         stages = next_stages(net, inverters, set())
         if len(stages) != 1:
-            names = [stage.getName() for stage, _ in stages]
+            names = [plain(stage.getName()) for stage, _ in stages]
             after = flops[-1] if flops else f"scan_in[{index}]"
             ending = f"{'forks' if stages else 'stops'} after {after}{': ' + ', '.join(names[:4]) if names else ''}"
             break
@@ -152,14 +163,14 @@ for line in open(chain_map):
         if isinstance(stage, odb.dbBTerm):
             ending = stage.getName()
             break
-        if stage.getName() in flops or len(flops) > 10000:
-            ending = f"loops at {stage.getName()}"
+        if plain(stage.getName()) in flops or len(flops) > 10000:
+            ending = f"loops at {plain(stage.getName())}"
             break
-        flops.append(stage.getName())
+        flops.append(plain(stage.getName()))
         net = stage.findITerm("QN").getNet() if stage.findITerm("QN") else stage.findITerm("Q").getNet()
         inverters += stage.findITerm("QN") is not None
         if net is None:
-            ending = f"stops at the unconnected output of {stage.getName()}"
+            ending = f"stops at the unconnected output of {plain(stage.getName())}"
     if ending != f"scan_out[{index}]":
         check(False, f"chain {index}: {ending}")
         continue

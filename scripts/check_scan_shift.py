@@ -77,15 +77,48 @@ bits = sorted(chain["bit"] for chain in chains)
 if len(set(bits)) != len(bits) or bits[-1] >= width:
     fail(f"chain bits {bits} do not fit {width} scan ports once each")
 
+# Give every flop output a clock-to-output delay. The kit's models have no delays, so a clock that
+# passes more buffers reaches its flop later in the same time step, and that flop then takes the
+# data that its scan predecessor has just launched.
+clock_to_output_ns = 0.1
+sequential_cell = re.compile(r"^(\s*(?:DFF|SDF|DHL|DLL)\w*_ASAP7_75t_R\s+(?:\\\S+|\w+)\s*\()(.*?)(\);)", re.M | re.S)
+output_pin = re.compile(r"\.(QN?)\(([^()]*?)\s*\)")
+delayed = []
+
+
+def delay_outputs(module):
+    wires = []
+    assigns = []
+
+    def reconnect(pin):
+        if not pin.group(2).strip():
+            return pin.group(0)
+        wire = f"clock_to_output_{len(wires)}"
+        wires.append(f" wire {wire};\n")
+        assigns.append(f" assign #{clock_to_output_ns} {pin.group(2).strip()} = {wire};\n")
+        return f".{pin.group(1)}({wire})"
+
+    module = sequential_cell.sub(lambda cell: cell.group(1) + output_pin.sub(reconnect, cell.group(2)) + cell.group(3),
+                                 module)
+    delayed.append(len(wires))
+    header = module.index(");") + 3
+    return module[:header] + "".join(wires) + module[header:module.rindex("endmodule")] + "".join(assigns) + "endmodule"
+
+
 # Map every Vt flavour to the kit's RVT models, which have the same function
 os.makedirs(out, exist_ok=True)
 mapped = []
 for path in netlists:
     target = os.path.join(out, os.path.basename(path))
-    with open(path) as source, open(target, "w") as copy:
-        copy.write(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", source.read()))
+    text = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", open(path).read())
+    text = re.sub(r"^module\b.*?^endmodule", lambda module: delay_outputs(module.group(0)), text, flags=re.M | re.S)
+    with open(target, "w") as copy:
+        copy.write("`timescale 1ns / 1ps\n" + text)
     mapped.append(target)
 print(f"scan: {len(mapped)} netlists with every cell on the kit's RVT models")
+if not sum(delayed):
+    fail("the netlists hold no flop to delay")
+print(f"scan: {sum(delayed)} flop outputs delayed by {clock_to_output_ns} ns after the clock")
 
 # Build the stimulus: a 0011 flush, then a walking one, then a walking zero
 longest = max(chain["length"] for chain in chains)

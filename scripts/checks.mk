@@ -57,10 +57,11 @@ check-xprop-selftest:
 
 # Scan shift through every chain of the latest netlist
 check-scan-shift-wcb_bank: check-netlist-wcb_bank
-	$(PYTHON) scripts/check_scan_shift.py wcb_bank
+	$(PYTHON) scripts/check_scan_shift.py wcb_bank --netlist $(CHECK_DIR)/wcb_bank.v --out $(CHECK_DIR)/scan_wcb_bank
 
 check-scan-shift-wcb_top: check-netlist-wcb_top check-netlist-wcb_bank
-	$(PYTHON) scripts/check_scan_shift.py wcb_top
+	$(PYTHON) scripts/check_scan_shift.py wcb_top --netlist $(CHECK_DIR)/wcb_top.v --netlist $(CHECK_DIR)/wcb_bank.v \
+	  --out $(CHECK_DIR)/scan_wcb_top
 
 check-scan-shift-selftest:
 	@$(call expect_fail,$(PYTHON) scripts/check_scan_shift.py scan_case --netlist tests/cases/scan_short_chain.v \
@@ -97,9 +98,21 @@ $(CHECK_LEVELS:%=check-maps-%): check-maps-%:
 	@$(call need_layout,$*,maps)
 	$(call check_env,$*) $(check_openroad_python) scripts/check_maps.py $*
 
+# The second case renames chain 0's flops to escaped identifiers (a[0] to a[2]). The map may spell them with
+# or without the database's escapes and must pass when right and fail when it names the wrong last flop.
 check-maps-selftest:
 	@$(call expect_fail,$(check_openroad_python) scripts/check_maps.py scan_case --netlist tests/cases/scan_short_chain.v \
 	  --bist-map tests/cases/bist_map_missing.txt --chains tests/cases/scan_short_chain.txt,maps_selftest,^maps: MISS chain 1: forks)
+	@mkdir -p $(CHECK_DIR)/maps_escaped
+	sed 's/ a_\([0-2]\) (/ \\a[\1] (/' tests/cases/scan_short_chain.v > $(CHECK_DIR)/maps_escaped/scan_case.v
+	echo "bit macro engine instance" > $(CHECK_DIR)/maps_escaped/bist_map.txt
+	echo "0 scan_case clk_core 3 yes a\[0\] a[2]" > $(CHECK_DIR)/maps_escaped/right.txt
+	echo "0 scan_case clk_core 3 yes a[0] a[1]" > $(CHECK_DIR)/maps_escaped/wrong.txt
+	$(check_openroad_python) scripts/check_maps.py scan_case --netlist $(CHECK_DIR)/maps_escaped/scan_case.v \
+	  --bist-map $(CHECK_DIR)/maps_escaped/bist_map.txt --chains $(CHECK_DIR)/maps_escaped/right.txt
+	@$(call expect_fail,$(check_openroad_python) scripts/check_maps.py scan_case \
+	  --netlist $(CHECK_DIR)/maps_escaped/scan_case.v --bist-map $(CHECK_DIR)/maps_escaped/bist_map.txt \
+	  --chains $(CHECK_DIR)/maps_escaped/wrong.txt,maps_escaped_selftest,^maps: MISS chain 0: 3 flops from a\[0\] to a\[2\])
 
 # Flat timing of the top with every partition copy, in each mode at the slow and fast corners
 check-flat-timing: check-netlist-wcb_bank check-netlist-wcb_top
