@@ -102,10 +102,15 @@ monitor takes 30 x 30 um at the corner, and with its 5 um halo the block has no
 cell and no wire on M1 to M7 within 35 x 35 um of the corner. You place the
 monitor there. Only the block's M8 and M9 supply straps pass over it.
 
-Pins lie on the die edge, 0.192 um deep, on the layers below. Spans are
-measured from the southwest corner, and the spine axis is at x = 209.358 um.
-Each group is spread over its span in order from the west or south end,
-starting with the pin named in the last column.
+Pins lie on the die edge, 0.192 um deep, on the layers below. Spans run from
+the first to the last pin centre, measured from the southwest corner, and the
+spine axis is at x = 209.358 um. The pins of each group are dealt to its two
+layers in turn, and each layer holds them in order from the west or south end,
+starting with the pins named in the last column. Each layer is spread over the
+span on its own tracks, so neighbouring pins of the two layers can lie a few
+places out of order. ``doc/pin_order_wcb_top.txt``, generated from the final
+layout by ``make pin-order``, gives every pin with its edge, layer and position
+(``doc/pin_order_wcb_bank.txt`` does the same for the bank).
 
 .. list-table::
    :header-rows: 1
@@ -115,38 +120,38 @@ starting with the pin named in the last column.
      - Edge
      - Layers
      - Span (um)
-     - First pin
+     - First pin on each layer
    * - host and acknowledgment (652), in bit order
      - south
      - M5, M7
-     - x 178.06 to 240.65
-     - ``host_valid``
+     - x 178.06 to 240.59
+     - ``host_valid`` (M5), ``host_ready`` (M7)
    * - ``clk_core``
      - south
      - M7
-     - x 209.358
+     - x 209.36
      -
    * - media write and readback (1,185)
      - north
      - M5, M7
-     - x 152.48 to 266.24
-     - ``media_wr_valid``
+     - x 152.51 to 266.22
+     - ``media_wr_valid`` (M5), ``media_wr_ready`` (M7)
    * - AHB-Lite, ``clk_fab``, ``rst_fab_n``, top chains 69 to 73 (98)
      - east
      - M4, M6
-     - y 213.33 to 222.41
-     - ``ahb_haddr[0]``
+     - y 213.34 to 222.36
+     - ``ahb_haddr[0]`` (M4), ``ahb_haddr[1]`` (M6)
    * - bank 0 and 1 chains, top chains 74 to 79 (76)
      - east
      - M4, M6
-     - y 396.21 to 415.30
-     - ``scan_in[0]``
+     - y 396.37 to 415.06
+     - ``scan_in[0]`` (M4), ``scan_in[1]`` (M6)
    * - bank 2 and 3 chains, top chains 64 to 68, ``scan_en``, ``test_mode``,
        ``rst_core_n`` (77)
      - east
      - M4, M6
-     - y 0.77 to 39.53
-     - ``scan_in[32]``
+     - y 1.17 to 39.06
+     - ``scan_in[32]`` (M4), ``scan_in[33]`` (M6)
 
 Each byte enable is followed by its eight data bits on the line buses, and the
 pins alternate between the two layers of their edge. In each east group every

@@ -141,10 +141,18 @@ $(PNR_LEVELS:%=final-%): final-%: build/%/final.gds
 
 STAGE_SCRIPTS := $(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/flow_constraints.tcl $(PNR_SCRIPTS)/stage_report.tcl
 
-# Clock tree, with setup and hold repaired
+# Clock tree, with setup and hold repaired, and at the top the latency of its registers at both corners
+wcb_top_GATE_SPAN := 60
 build/%/cts.odb: build/%/placed.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(PNR_SCRIPTS)/cts.tcl $(STAGE_SCRIPTS)
 	$(call pnr_env,$*) INPUT=$< SDC=flow/sdc/$*_func.sdc OUTPUT=$@ STAGE=cts REPORT=build/$*/reports/cts.rpt \
-	  $(openroad_tcl) -log build/$*/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
+	  GATE_SPAN=$($*_GATE_SPAN) $(openroad_tcl) -log build/$*/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
+	$(if $(filter wcb_top,$*),for corner in SS FF; do \
+	  $(call pnr_env,$*,$$corner) INPUT=$@ SDC=flow/sdc/$*_func.sdc REPORT=build/$*/reports/clock_$$corner.rpt \
+	    BANK_LIB=build/wcb_bank/views/wcb_bank_$$corner.lib \
+	    $(openroad_tcl) -log build/$*/logs/clock_$$corner.log $(PNR_SCRIPTS)/clock_report.tcl || { rm -f $@; exit 1; }; \
+	done)
+
+build/wcb_top/cts.odb: $(PNR_SCRIPTS)/bank_clocks.tcl $(PNR_SCRIPTS)/clock_gates.tcl $(PNR_SCRIPTS)/clock_report.tcl
 
 # Global route and repair on its parasitics, then a whole route of the repaired placement. The
 # router stops on overflow.
@@ -212,16 +220,25 @@ build/wcb_top/final.gds: build/wcb_bank/final.gds
 # The top's tree and routing read the finished bank's views
 build/wcb_top/cts.odb: $(VIEW_CORNERS:%=build/wcb_bank/views/wcb_bank_%.lib)
 
-# Hand-off views of a finished level, one session a corner and one a mode: SPEF and Liberty at each
-# corner, the netlist and GDS, the plain SDC of each mode, and the bank's abstract
+# Hand-off views of a finished level: SPEF and Liberty at each corner, one session a corner, the
+# plain SDC of each mode, the netlist, the GDS and the abstract. The bank's abstract comes from its
+# placed database, the top's from its slow corner's session. Each view is then read back by the tool
+# that consumes it, OpenROAD for the abstract and OpenSTA for the rest, and one that cannot be read
+# fails the stage.
+STA ?= sta
+sta_tcl = $(STA) -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: pin-order
+
 $(PNR_LEVELS:%=views-%): views-%: build/%/views/done
 
-build/%/views/done: build/%/final.odb build/%/final.gds flow/sdc/%_func.sdc flow/sdc/%_shift.sdc \
-    flow/sdc/%_bist.sdc flow/sdc/%.sdc $(PNR_SCRIPTS)/views.tcl $(PNR_SCRIPTS)/sdc_view.tcl $(PNR_SCRIPTS)/libraries.tcl
+build/%/views/done: build/%/final.odb build/%/final.gds build/%/final.v flow/sdc/%_func.sdc flow/sdc/%_shift.sdc \
+    flow/sdc/%_bist.sdc flow/sdc/%.sdc $(PNR_SCRIPTS)/views.tcl $(PNR_SCRIPTS)/sdc_view.tcl \
+    $(PNR_SCRIPTS)/read_back.tcl $(PNR_SCRIPTS)/libraries.tcl
 	rm -rf $(@D); mkdir -p $(@D)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call pnr_env,$*,$$corner) INPUT=$< SDC=flow/sdc/$*_func.sdc VIEWS=$(@D) \
-	    BANK_LIB=build/wcb_bank/views/wcb_bank_$$corner.lib \
+	    BANK_LIB=build/wcb_bank/views/wcb_bank_$$corner.lib $(if $(filter wcb_top,$*),LEF=$(@D)/$*.lef) \
 	    $(openroad_tcl) -log build/$*/logs/views_$$corner.log $(PNR_SCRIPTS)/views.tcl || exit 1; \
 	done
 	for mode in $(VIEW_MODES); do \
@@ -230,10 +247,27 @@ build/%/views/done: build/%/final.odb build/%/final.gds flow/sdc/%_func.sdc flow
 	done
 	cp build/$*/final.v build/$*/final.gds $(@D)/
 	$(if $(filter wcb_bank,$*),cp $(BANK_LEF) $(@D)/)
+	$(call pnr_env,$*) READ_BACK=abstract INPUT=$< VIEWS=$(@D) \
+	  $(openroad_tcl) -log build/$*/logs/read_back_abstract.log $(PNR_SCRIPTS)/read_back.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  $(call pnr_env,$*,$$corner) READ_BACK=corner VIEWS=$(@D) BANK_LIB=build/wcb_bank/views/wcb_bank_$$corner.lib \
+	    $(sta_tcl) $(PNR_SCRIPTS)/read_back.tcl 2>&1 | tee build/$*/logs/read_back_$$corner.log || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  $(call pnr_env,$*) READ_BACK=mode MODE=$$mode VIEWS=$(@D) \
+	    $(sta_tcl) $(PNR_SCRIPTS)/read_back.tcl 2>&1 | tee build/$*/logs/read_back_$$mode.log || exit 1; \
+	done
 	touch $@
 
 $(VIEW_CORNERS:%=build/wcb_bank/views/wcb_bank_%.lib): build/wcb_bank/views/done
+build/wcb_bank/views/done: $(BANK_LEF)
 build/wcb_top/views/done: build/wcb_bank/views/done
+
+# Pin order of each finished level, kept with the documents
+pin-order: $(PNR_LEVELS:%=doc/pin_order_%.txt)
+
+doc/pin_order_%.txt: build/%/final.odb $(PNR_SCRIPTS)/pin_order.py
+	$(call pnr_env,$*) INPUT=$< PIN_ORDER=$@ $(openroad_python) $(PNR_SCRIPTS)/pin_order.py
 
 # Global route estimate of the placed level, with the congested gcells
 $(PNR_LEVELS:%=route-estimate-%): route-estimate-%: build/%/reports/route_estimate.rpt

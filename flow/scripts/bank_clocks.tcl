@@ -18,26 +18,30 @@ proc detach_bank_clocks {block} {
   return $pins
 }
 
-# Mean insertion delay of the bank's timing view at the slow corner, from its clock tree arcs
-proc bank_insertion {} {
-  set file [open $::env(BANK_LIB)]
+# Mean insertion delay of the bank's timing view at a corner, from its clock tree arcs
+proc bank_insertion {corner} {
+  set file [open [string map [list _SS.lib _$corner.lib] $::env(BANK_LIB)]]
   set text [read $file]
   close $file
   set values [regexp -all -inline {(?:min|max)_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text]
   if {[llength $values] != 4} {
-    error "bank_clocks: no clock tree arcs in $::env(BANK_LIB)"
+    error "bank_clocks: no clock tree arcs in the bank's $corner view"
   }
   return [expr {([lindex $values 1] + [lindex $values 3]) / 2.0}]
 }
 
-# Arrival of a net's driver at the slow corner
-proc driver_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    }
+# Latency of a pin at each corner, midway between early and late, in ps
+proc pin_latency {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $found clk_core]} {
+    error "bank_clocks: no clock arrival at $pin"
   }
-  return 0.0
+  set latency {}
+  dict for {corner time} [dict get $found clk_core] {
+    dict set latency $corner [sta::time_sta_ui $time]
+  }
+  return $latency
 }
 
 # Whether a tree buffer's clock reaches it through no clock gate
@@ -60,23 +64,8 @@ proc ungated {inst} {
   return 1
 }
 
-# Nets of the built tree that a bank branch can start from: the outputs of the tree's own
-# buffers ahead of every clock gate, with their arrivals
-proc tree_nets {block} {
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^(clkbuf|delaybuf)_} [$inst getName]] && [ungated $inst]} {
-      set net [[$inst findITerm Y] getNet]
-      lappend nets [list [driver_arrival $net] $net]
-    }
-  }
-  return [lsort -real -index 0 $nets]
-}
-
-# Hang each bank pin on a buffer beside it, fed for a start by the nearest ungated leaf net of the tree
+# Hang each bank pin on a tap buffer of its own, fed for a start by the nearest ungated leaf net
 proc place_bank_taps {block pins} {
-  set unit [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set buffers {}
   foreach pin $pins {
@@ -84,9 +73,8 @@ proc place_bank_taps {block pins} {
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set offset [expr {($x > ([$core xMin] + [$core xMax]) / 2 ? -3 : 3) * $unit}]
     set buffer [odb::dbInst_create $block $master "${bank}_clock_tap"]
-    $buffer setLocation [expr {$x + $offset}] $y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     # A Verilog netlist keeps nets and instances in one name space, so the net takes its own name
     set tap_net [odb::dbNet_create $block "${bank}_clock"]
@@ -112,53 +100,82 @@ proc place_bank_taps {block pins} {
   return $buffers
 }
 
-# Move each tap to the tree net whose arrival brings the bank's registers to the top's mean
-# latency, by the measured shortfall, and keep the nearest of four tries. A branch that leaves the
-# tree late shares most of its path with the top's registers, which keeps the pessimism of 5% OCV
-# off the common part.
+# Move each tap to the tree net that brings the bank's registers (pin plus the insertion of the
+# bank's own view) nearest the top's register mean at both corners, with the wire to the tap
+# counted against it. The tap stands beside the driver of its net, so the long wire to the bank
+# pin hangs on the tap and not on the tree. The arrival at each net is measured, not predicted:
+# the old choice by predicted arrival alone left bank 3 124.2 ps early.
 proc tune_bank_taps {block buffers} {
-  set insertion [bank_insertion]
-  set mean [mean_clock_arrival clk_core SS]
-  set target [expr {$mean - $insertion}]
-  puts [format "bank_clocks: top registers at %.1f ps, bank insertion %.1f ps, pin target %.1f ps" \
-    $mean $insertion $target]
-  set nets [tree_nets $block]
+  set unit [$block getDbUnitsPerMicron]
+  set target {}
+  foreach corner {SS FF} {
+    set mean [mean_clock_arrival clk_core $corner]
+    set insertion [bank_insertion $corner]
+    dict set target $corner [expr {$mean - $insertion}]
+    puts [format "bank_clocks: %s: top registers at %.1f ps, bank insertion %.1f ps, pin target %.1f ps" \
+      $corner $mean $insertion [dict get $target $corner]]
+  }
+
+  # Collect the ungated nets of the core tree with their drivers
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clkbuf|delaybuf)_.*clk_core} [$inst getName]] && [ungated $inst]} {
+      lappend nets [list [$inst findITerm Y] [pin_latency [$inst getName]/Y]]
+    }
+  }
+
   foreach buffer $buffers {
     set bank [string map {_clock_tap ""} [$buffer getName]]
-    set source [[$buffer findITerm A] getNet]
-    set kept ""
-    set kept_error 1e9
-    for {set round 0} {$round < 4} {incr round} {
-      estimate_parasitics -placement
-      set start [driver_arrival $source]
-      set arrival [get_property [get_pins $bank/clk_core] arrival_max_rise]
-      puts [format "bank_clocks: %s pin at %.1f ps from %s at %.1f ps" $bank $arrival [$source getName] $start]
-      if {abs($arrival - $target) < $kept_error} {
-        set kept $source
-        set kept_error [expr {abs($arrival - $target)}]
+    set pin_box [[[$block findInst $bank] findITerm clk_core] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    # Rank the nets by their arrival at both corners against the target less a guess of the tap's
+    # own delay, and by distance. The tap's cell is about a third faster at FF and its wire is not.
+    set ranked {}
+    foreach entry $nets {
+      lassign $entry output arrival
+      lassign [[$output getInst] getLocation] driver_x driver_y
+      set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($unit)}]
+      set guess 0.0
+      foreach {corner cell} {SS 35.0 FF 23.0} {
+        set miss [expr {[dict get $arrival $corner] + $cell + 0.15 * $distance - [dict get $target $corner]}]
+        set guess [expr {max($guess, abs($miss))}]
       }
-      set wanted [expr {$start + $target - $arrival}]
-      set best ""
-      set error 1e9
-      foreach entry $nets {
-        lassign $entry time net
-        if {abs($time - $wanted) < $error} {
-          set error [expr {abs($time - $wanted)}]
-          set best $net
-        }
-      }
-      if {$best eq "" || $best eq $source || $round == 3} {
-        break
-      }
-      set source $best
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $source
+      lappend ranked [list [expr {$guess + 0.1 * $distance}] $output $driver_x $driver_y $distance]
     }
 
-    # Keep the net that came nearest
+    # Measure the best sixteen and keep the nearest to the target at both corners
+    set kept ""
+    set kept_cost 1e9
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 15] {
+      lassign $entry guess output driver_x driver_y distance
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [$output getNet]
+      $buffer setLocation [expr {$driver_x + ($pin_x > $driver_x ? 1 : -1) * 2 * $unit}] $driver_y
+      estimate_parasitics -placement
+      if {[catch {pin_latency $bank/clk_core} latency]} {
+        puts "bank_clocks: $bank skips [[$output getNet] getName]: $latency"
+        continue
+      }
+      set error 0.0
+      foreach corner {SS FF} {
+        set error [expr {max($error, abs([dict get $latency $corner] - [dict get $target $corner]))}]
+      }
+      set cost [expr {$error + 0.1 * $distance}]
+      if {$cost < $kept_cost} {
+        set kept_cost $cost
+        set kept [list $output $driver_x $driver_y $error $distance $latency]
+      }
+    }
+
+    # Keep the best net
+    lassign $kept output driver_x driver_y error distance latency
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $kept
-    puts [format "bank_clocks: %s tapped from %s, %.1f ps from the target" $bank [$kept getName] $kept_error]
+    [$buffer findITerm A] connect [$output getNet]
+    $buffer setLocation [expr {$driver_x + ($pin_x > $driver_x ? 1 : -1) * 2 * $unit}] $driver_y
+    puts [format "bank_clocks: %s tapped from %s, %.0f um away, pin at %.1f ps (SS) and %.1f ps (FF), %.1f ps from the target" \
+      $bank [[$output getNet] getName] $distance [dict get $latency SS] [dict get $latency FF] $error]
   }
   estimate_parasitics -placement
 }

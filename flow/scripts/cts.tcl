@@ -35,10 +35,12 @@ foreach inst [$block getInsts] {
   puts "cts: [$inst getName] clocked beside [$nearest getName]"
 }
 
-# Take the top's bank clock pins off the tree
+# Take the top's bank clock pins off the tree, and clone its widely spread clock gates
 if {$::env(LEVEL) eq "wcb_top"} {
   source $::env(FLOW_SCRIPTS)/bank_clocks.tcl
   set bank_clocks [detach_bank_clocks $block]
+  source $::env(FLOW_SCRIPTS)/clock_gates.tcl
+  clone_clock_gates $block $::env(GATE_SPAN)
 }
 
 # Buffer each clock port of the top beside its pin. The port is driven by a BUFx2, and the roots of
