@@ -123,6 +123,9 @@ build/%/placed.odb: build/%/scan.odb flow/sdc/%_func.sdc $(PNR_SCRIPTS)/detail_p
 	$(call pnr_env,$*) INPUT=$< SDC=flow/sdc/$*_func.sdc OUTPUT=$@ MAX_WIRE_LENGTH=$($*_MAX_WIRE_LENGTH) \
 	  $(openroad_tcl) -log build/$*/logs/detail_place.log $(PNR_SCRIPTS)/detail_place.tcl
 
+# The top's scan and test wires get repeaters along the strips and channels in its placement stage
+build/wcb_top/placed.odb: $(PNR_SCRIPTS)/test_wires.tcl
+
 # Placed timing at the slow corner, one mode a session
 build/%/reports/place_func.rpt build/%/reports/place_bist.rpt: build/%/placed.odb \
     flow/sdc/%_func.sdc flow/sdc/%_bist.sdc $(PNR_SCRIPTS)/report_place.tcl $(PNR_SCRIPTS)/libraries.tcl
@@ -152,7 +155,7 @@ build/%/cts.odb: build/%/placed.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(PNR_SCR
 	    $(openroad_tcl) -log build/$*/logs/clock_$$corner.log $(PNR_SCRIPTS)/clock_report.tcl || { rm -f $@; exit 1; }; \
 	done)
 
-build/wcb_top/cts.odb: $(PNR_SCRIPTS)/bank_clocks.tcl $(PNR_SCRIPTS)/clock_gates.tcl $(PNR_SCRIPTS)/clock_report.tcl
+build/wcb_top/cts.odb: $(PNR_SCRIPTS)/bank_clocks.tcl $(PNR_SCRIPTS)/clock_gates.tcl $(PNR_SCRIPTS)/clock_balance.tcl $(PNR_SCRIPTS)/clock_report.tcl
 
 # Global route and repair on its parasitics, then a whole route of the repaired placement. The
 # router stops on overflow.

@@ -145,10 +145,10 @@ proc tune_bank_taps {block buffers} {
       lappend ranked [list [expr {$guess + 0.1 * $distance}] $output $driver_x $driver_y $distance]
     }
 
-    # Measure the best sixteen and keep the nearest to the target at both corners
+    # Measure the best two dozen and keep the nearest to the target at both corners
     set kept ""
     set kept_cost 1e9
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 15] {
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 23] {
       lassign $entry guess output driver_x driver_y distance
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect [$output getNet]
@@ -163,6 +163,8 @@ proc tune_bank_taps {block buffers} {
         set error [expr {max($error, abs([dict get $latency $corner] - [dict get $target $corner]))}]
       }
       set cost [expr {$error + 0.1 * $distance}]
+      puts [format "bank_clocks: %s from %s, %.0f um: pin at %.1f ps (SS) and %.1f ps (FF)" $bank \
+        [[$output getNet] getName] $distance [dict get $latency SS] [dict get $latency FF]]
       if {$cost < $kept_cost} {
         set kept_cost $cost
         set kept [list $output $driver_x $driver_y $error $distance $latency]

@@ -81,8 +81,10 @@ source $::env(FLOW_SCRIPTS)/flow_constraints.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Move the top's bank taps to the tree's point of the banks' latency
+# Delay the top's early leaves, then move its bank taps to the tree's point of the banks' latency
 if {$::env(LEVEL) eq "wcb_top"} {
+  source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+  delay_early_leaves $block 20
   tune_bank_taps $block $bank_taps
   detailed_placement
   estimate_parasitics -placement

@@ -21,6 +21,11 @@ if {$::env(MAX_WIRE_LENGTH) ne ""} {
 # 35% ceiling in the placement report.
 repair_timing -setup -repair_tns 100
 
+# Plan the top's test wires around the banks
+if {$::env(LEVEL) eq "wcb_top"} {
+  source $::env(FLOW_SCRIPTS)/test_wires.tcl
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -14,8 +14,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # M7, M8 and M9 over the whole die. M9 carries a strap of each rail every 25 um, so that every
 # bump site of the 50 um array lands on one.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
+#
+# The M7 pitch is a 25th of the 264.384 um between the two bank columns, and the offset puts a
+# VSS and a VDD strap 0.54 um either side of every bank's vertical centre line. The IR check loads
+# a bank's whole current at the midpoints of its M6 supply pins, and at a 10.8 um pitch the eastern
+# banks' nearest V6 lay 3.6 to 4.7 um along those 0.288 um pins (8 mV of the 13.3 mV drop).
+# M8 carries no signals, so its pitch is halved to shorten the runs from M9 to those M7 straps.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.575 -offset 2.543
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 6.25 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 3.0
 
 # Join the layers. V6 and V8 arrays need a wider cut pitch than pdngen's own, or the
