@@ -806,14 +806,33 @@ Clock trees
 
 ``clk_core`` enters on the south edge at the spine axis, where a BUFx24 beside
 the pin drives the top's tree. The tree runs north up the spine and feeds the
-top registers. Each bank builds its own tree from its clock pin at the middle
-of its spine edge. The top feeds that pin through a buffer beside it, from the
-point of its own tree at which the bank's registers, with the mean insertion
-delay of the bank's timing view, meet the mean latency of the top's
-registers. The port flops on either side of a bank pin then close in one
-cycle, and most of their clock path is common. ``clk_fab`` enters on the east
-edge in the channel between the eastern banks and clocks only the AHB slave
-and fabric registers.
+top registers. Its register mean sets the port budgets, so the tree is shaped
+to keep every register near it:
+
+- A clock gate whose registers spread more than 60 um along the spine is
+  cloned, one gate for each 60 um band of its registers, and each gate stands
+  among its own registers. The drain merge, host data, media beat and
+  readback input gates each clock about 600 registers, and their long
+  subtrees once made the tree builder delay every other register by 370 ps.
+- A leaf net whose registers are early at both corners gets delay buffers
+  ahead of its driver, until it is within about 20 ps of the mean.
+- Each bank builds its own tree from its clock pin at the middle of its spine
+  edge. The top feeds that pin through a tap buffer of its own, on the net of
+  its tree at which the bank's registers, with the mean insertion delay of the
+  bank's timing view, come nearest the mean latency of the top's registers at
+  SS and at FF. The arrival is measured for each candidate net, and each um of
+  tap wire counts against it. The port flops on either side of a bank pin
+  then close in one cycle.
+
+The tree stage reports every register's latency at both corners
+(``build/wcb_top/reports/clock_SS.rpt`` and ``clock_FF.rpt``). ``clk_fab``
+enters on the east edge in the channel between the eastern banks and clocks
+only the AHB slave and fabric registers.
+
+The scan, test-mode, scan-enable and reset wires from the east edge into the
+banks cannot take a repeater over a bank. They run along the south and north
+strips, the channel between the two banks of a column and a lane 4 um inside
+the spine, with BUFx4f repeaters at most 150 um apart that later repair keeps.
 
 Power grid
 ----------
@@ -821,6 +840,10 @@ Power grid
 Banks route on M1 to M6 and bring their power pins out on M6. The top routes
 on M1 to M7, and M7, M8 and M9 carry its grid over the whole die. The M9
 straps are its only supply pins and carry one strap of each rail every 25 um.
+The M7 pitch is 10.575 um, a 25th of the distance between the bank columns,
+so that each rail has a strap beside every bank's vertical centre line, where
+the IR check brings in the bank's current, and M8 has a strap of each rail
+every 6.25 um.
 The grid is fed at the bump sites of the chip's flip-chip array, assumed at a
 50 um pitch per rail, so that each site lands on a strap, and not at the
 strap ends. The top joins each bank's M6 power pins through M7.

@@ -145,10 +145,10 @@ proc tune_bank_taps {block buffers} {
       lappend ranked [list [expr {$guess + 0.1 * $distance}] $output $driver_x $driver_y $distance]
     }
 
-    # Measure the best two dozen and keep the nearest to the target at both corners
+    # Measure the best sixteen and keep the nearest to the target at both corners
     set kept ""
     set kept_cost 1e9
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 23] {
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 15] {
       lassign $entry guess output driver_x driver_y distance
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect [$output getNet]
@@ -171,13 +171,34 @@ proc tune_bank_taps {block buffers} {
       }
     }
 
-    # Keep the best net
+    # Keep the best net, then try the tap's drive. A tap wire of 60 um or more runs relatively
+    # slower at FF than the tree's cells, so the drive trades the two corners' errors. The tap stays
+    # beside the driver: moved beside the bank pin, it hung 60 um of wire on the tree net and made
+    # 83 port registers late.
     lassign $kept output driver_x driver_y error distance latency
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [$output getNet]
     $buffer setLocation [expr {$driver_x + ($pin_x > $driver_x ? 1 : -1) * 2 * $unit}] $driver_y
-    puts [format "bank_clocks: %s tapped from %s, %.0f um away, pin at %.1f ps (SS) and %.1f ps (FF), %.1f ps from the target" \
-      $bank [[$output getNet] getName] $distance [dict get $latency SS] [dict get $latency FF] $error]
+    set kept_cell [[$buffer getMaster] getName]
+    foreach cell {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      if {[catch {pin_latency $bank/clk_core} trial]} {
+        continue
+      }
+      set trial_error 0.0
+      foreach corner {SS FF} {
+        set trial_error [expr {max($trial_error, abs([dict get $trial $corner] - [dict get $target $corner]))}]
+      }
+      if {$trial_error < $error} {
+        set error $trial_error
+        set latency $trial
+        set kept_cell $cell
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $kept_cell]
+    puts [format "bank_clocks: %s tapped from %s by %s, %.0f um away, pin at %.1f ps (SS) and %.1f ps (FF), %.1f ps from the target" \
+      $bank [[$output getNet] getName] $kept_cell $distance [dict get $latency SS] [dict get $latency FF] $error]
   }
   estimate_parasitics -placement
 }

@@ -427,6 +427,44 @@ proc remove_idle_chain {chain} {
   }
 }
 
+# Stand a port buffer that lies over a bank beside its pin. The port buffers and the repair's
+# buffers are not yet legalized here, and one of the top's scan input buffers stood at the east
+# edge over bank 3, where no path could start.
+proc inside_bank {x y} {
+  foreach box $::banks {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc source_location {driver} {
+  set location [term_location $driver]
+  if {[string match *dbBTerm* $driver] || ![inside_bank {*}$location]} {
+    return $location
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return $location
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    lassign [term_location [lindex [$net getBTerms] 0]] pin_x pin_y
+    set die [$::block getDieArea]
+    set x [expr {min(max($pin_x, [$die xMin] / $::unit + 2.0), [$die xMax] / $::unit - 2.0)}]
+    set y [expr {min(max($pin_y, [$die yMin] / $::unit + 2.0), [$die yMax] / $::unit - 2.0)}]
+    $inst setLocation [expr {int($x * $::unit)}] [expr {int($y * $::unit)}]
+    puts [format "test wires: %s moved beside its pin at (%.1f, %.1f)" [$inst getName] $x $y]
+    return [term_location $driver]
+  }
+  return $location
+}
+
 # Plan the repeater points of every selected connection, with the last repeater at the middle of
 # its loads
 set plans {}
@@ -443,7 +481,7 @@ foreach entry $selected {
     set load_y [expr {$load_y + $y / [llength $loads]}]
     lappend load_names [pin_name $load]
   }
-  set path [plan_path {*}[term_location $driver] $load_x $load_y]
+  set path [plan_path {*}[source_location $driver] $load_x $load_y]
   set blocked 0
   for {set leg 1} {$leg < [llength $path]} {incr leg} {
     if {[line_crosses_bank {*}[lindex $path [expr {$leg - 1}]] {*}[lindex $path $leg]]} {
