@@ -183,3 +183,60 @@ number.
        that changes the set word, the sweep seal included. The fix is in the
        design.
      - ``make model`` (pipeline model)
+
+Review of the top's clock and test wire distribution
+====================================================
+
+The top's clock distribution (clock gate cloning, leaf delays and bank taps)
+and its test wire repeaters were reviewed after their first trials by a
+reviewer who had no part in them, with the requirements and the plan, who
+reported only faults shown with a failing case. Runs are those of
+``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 31 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - **D1** The scan inputs into the western banks miss setup in the
+       functional mode. On the tree stage of the placed top, ``scan_in`` to
+       ``u_bank2/scan_in[1]`` misses by 116.1 ps, with 407 ps in a chain of
+       BUFx4f repeaters 150 um apart that the repair may not touch.
+     - high
+     - BUFx12f repeaters at most 100 um apart still missed by 125.6 ps on a
+       600 um path (T22). Because ``scan_en`` is held at 0 in the functional
+       and BIST modes, the top's constraints now time the setup of its scan
+       ports in the shift mode alone, and keep their hold checks.
+     - T22, T23, ``signoff run --early`` on the top's netlist, and the
+       shift mode of the top's whole run
+   * - **D2** The gating checks of the cloned and original large clock gates
+       miss setup at SS after the tree stage's repair, down to -69.2 ps at
+       ``u_media_write.u_beat_gate.u_icg/ENA``. Their enables come from
+       ports budgeted from the register mean, while each gate's clock stands
+       92 to 170 ps ahead of it.
+     - high
+     - Not closed. Bands cut at fixed 60 um boundaries put 300 registers
+       beside the host pins under one gate (-134.4 ps, T22), and gates of at
+       most 48 registers left the media write registers 148 ps late and hold
+       unrepaired (T23); both were taken back. The tree report now lists the
+       worst gating checks at each corner.
+     - T21 (open), T22, T23
+   * - **D3** Bands cut by register count exceed the 60 um span:
+       ``u_host_if.u_data_gate.u_icg_band1`` spans 123.7 um, and its gate
+       stands 165 ps ahead of the mean.
+     - medium
+     - Fixed boundaries were tried in T22 and taken back for D2's reason.
+       Open with D2.
+     - T22
+   * - **D4** The test wire plan stops the placement stage when an output
+       port's buffer lies over a bank: with ``scan_out[64]``'s buffer moved
+       to (405, 45) um, ``test wires: 1 connections have no path clear of
+       the banks``.
+     - medium
+     - A port buffer over a bank at either end of a connection is moved
+       beside its pin before the path is planned.
+     - the same case now gives ``test wires: output13990 moved beside its
+       pin at (416.7, 36.0)`` and plans 148 connections

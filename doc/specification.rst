@@ -869,7 +869,7 @@ Interface                       Clock        Outside delay Left inside
 ``media_wr_*``, ``media_rd_*``  ``clk_core`` 445 ps        417 ps
 ``ahb_*``                       ``clk_fab``  1.1 ns        1,373 ps
 ``wcb_bank`` ports, each side   ``clk_core`` 444 ps (50%)  417 ps
-``wcb_bank`` scan ports         ``clk_core`` 578 ps (65%)  284 ps
+``wcb_bank`` scan ports         ``clk_core`` 578 ps (65%)  284 ps (bank only)
 scan ports in ``shift``         100 MHz      4 ns (40%)    5,973 ps
 =============================== ============ ============= ====================
 
@@ -884,9 +884,14 @@ both levels checks the sum.
 
 The bank's scan pins are the exception in ``func`` and ``bist`` mode. A top
 ``scan_in`` port drives a bank ``scan_in`` pin with no flop between them, and a
-bank ``scan_out`` pin drives a top port the same way, so the top side carries a
-port budget of 355 ps and the spine wire. It gets 65% of the period, and the
-chain ends inside the bank get the remaining 35%.
+bank ``scan_out`` pin drives a top port the same way. The bank's own
+constraints give the chain ends inside it 35% of the period. At the top, the
+scan ports are on the east edge and the western banks' scan pins on the spine,
+up to 600 um of wire away, which no share of the core period covers. Because
+``scan_en`` is held at 0 in ``func`` and ``bist`` mode, every chain flop then
+takes its functional input and no ``scan_out`` port carries anything that the
+chip samples, so the top's constraints time the setup of its scan ports in
+``shift`` mode alone and keep their hold checks in every mode.
 
 In ``func`` mode each path into or out of an SRAM pin must keep at least 40 ps
 of setup slack. SRAM inputs need hold buffers at FF because of the 55 ps

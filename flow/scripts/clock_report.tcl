@@ -109,7 +109,23 @@ foreach bank [get_cells -filter "ref_name == wcb_bank"] {
     [get_name $bank] [latency $pin] $insertion [expr {[latency $pin] + $insertion - $mean}]]
 }
 
-# Count the hold and delay buffers
+# Report the worst gating checks, whose gates stand ahead of the register mean
+set gate_enables [get_pins -quiet -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+if {[llength $gate_enables] == 0} {
+  error "clock_report: no clock gate enable found"
+}
+set gating {}
+foreach pin $gate_enables {
+  lappend gating [list [get_property $pin slack_max] [get_full_name $pin]]
+}
+set gating [lsort -real -index 0 $gating]
+puts $report [format "%s: %d clock gates, worst gating slack %.1f ps at %s" $corner [llength $gating] \
+  {*}[lindex $gating 0]]
+foreach entry [lrange $gating 1 4] {
+  puts $report [format "  %.1f ps at %s" {*}$entry]
+}
+
+# Count the hold buffers
 set hold 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match hold* [$inst getName]]} {

@@ -1,8 +1,10 @@
 # Test wire repeaters of the top
 
-# Repeater cell, spacing and distance of a lane from a bank edge, in um
-set repeater_cell BUFx4f_ASAP7_75t_R
-set spacing $::env(MAX_WIRE_LENGTH)
+# Repeater cell, spacing and distance of a lane from a bank edge, in um. The scan inputs into the
+# banks are timed in the functional mode with 355 ps outside and about 290 ps from port to bank
+# pin: BUFx4f repeaters 150 um apart took 407 ps on bank 2's scan_in[1] path.
+set repeater_cell BUFx12f_ASAP7_75t_R
+set spacing [expr {min($::env(MAX_WIRE_LENGTH), 100.0)}]
 set lane_offset 4.0
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
@@ -427,9 +429,9 @@ proc remove_idle_chain {chain} {
   }
 }
 
-# Stand a port buffer that lies over a bank beside its pin. The port buffers and the repair's
-# buffers are not yet legalized here, and one of the top's scan input buffers stood at the east
-# edge over bank 3, where no path could start.
+# Stand a port buffer that lies over a bank beside its pin, at either end of a connection. The port
+# buffers and the repair's buffers are not yet legalized here, and one of the top's scan input
+# buffers stood at the east edge over bank 3, where no path could start.
 proc inside_bank {x y} {
   foreach box $::banks {
     lassign $box left bottom right top
@@ -440,12 +442,12 @@ proc inside_bank {x y} {
   return 0
 }
 
-proc source_location {driver} {
-  set location [term_location $driver]
-  if {[string match *dbBTerm* $driver] || ![inside_bank {*}$location]} {
+proc port_side_location {term} {
+  set location [term_location $term]
+  if {[string match *dbBTerm* $term] || ![inside_bank {*}$location]} {
     return $location
   }
-  set inst [$driver getInst]
+  set inst [$term getInst]
   if {[[$inst getMaster] isBlock]} {
     return $location
   }
@@ -460,7 +462,7 @@ proc source_location {driver} {
     set y [expr {min(max($pin_y, [$die yMin] / $::unit + 2.0), [$die yMax] / $::unit - 2.0)}]
     $inst setLocation [expr {int($x * $::unit)}] [expr {int($y * $::unit)}]
     puts [format "test wires: %s moved beside its pin at (%.1f, %.1f)" [$inst getName] $x $y]
-    return [term_location $driver]
+    return [term_location $term]
   }
   return $location
 }
@@ -476,12 +478,12 @@ foreach entry $selected {
   set load_y 0.0
   set load_names {}
   foreach load $loads {
-    lassign [term_location $load] x y
+    lassign [port_side_location $load] x y
     set load_x [expr {$load_x + $x / [llength $loads]}]
     set load_y [expr {$load_y + $y / [llength $loads]}]
     lappend load_names [pin_name $load]
   }
-  set path [plan_path {*}[source_location $driver] $load_x $load_y]
+  set path [plan_path {*}[port_side_location $driver] $load_x $load_y]
   set blocked 0
   for {set leg 1} {$leg < [llength $path]} {incr leg} {
     if {[line_crosses_bank {*}[lindex $path [expr {$leg - 1}]] {*}[lindex $path $leg]]} {

@@ -109,3 +109,13 @@ port_budget input $core_edge $test_delay [get_ports $core_chain_in]
 port_budget output $core_edge $test_delay [get_ports $core_chain_out]
 port_budget input $fab_edge $test_delay [get_ports {scan_in[73]}]
 port_budget output $fab_edge $test_delay [get_ports {scan_out[73]}]
+
+# Scan data outside the shift mode
+# The functional and BIST modes hold scan_en at 0 (case analysis above), so every chain flop takes
+# its functional input and no scan_out port carries anything that the chip samples. Their setup is
+# timed in the shift mode alone, and hold stays checked in every mode. The east-edge scan ports reach
+# the western banks' scan pins over up to 600 um, which no budget of the core period covers.
+if {$sdc_mode ne "shift"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
