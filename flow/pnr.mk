@@ -306,14 +306,14 @@ layout-pictures: runs/wcb_bank_final.png runs/wcb_top_final.png runs/wcb_bank_pl
   runs/wcb_top_congestion.png
 
 runs/%_placed.png: build/%/placed.odb $(PNR_SCRIPTS)/picture.py
-	DEF=build/$*/placed.def PICTURE=$@ PICTURE_WIDTH=480 PICTURE_HEIGHT=$(if $(filter wcb_top,$*),600,580) \
+	DEF=build/$*/placed.def PICTURE=$@ PICTURE_WIDTH=480 PICTURE_HEIGHT=$(if $(filter wcb_top,$*),560,580) \
 	  EXTRA_LEFS=$(if $(filter wcb_top,$*),$(BANK_LEF)) $(PYTHON) $(PNR_SCRIPTS)/picture.py
 
 runs/%_final.png: build/%/final.def $(PNR_SCRIPTS)/picture.py
-	DEF=$< PICTURE=$@ PICTURE_WIDTH=480 PICTURE_HEIGHT=$(if $(filter wcb_top,$*),480,580) \
+	DEF=$< PICTURE=$@ PICTURE_WIDTH=480 PICTURE_HEIGHT=$(if $(filter wcb_top,$*),560,580) \
 	  EXTRA_LEFS=$(if $(filter wcb_top,$*),$(BANK_LEF)) $(PYTHON) $(PNR_SCRIPTS)/picture.py
 
 runs/%_congestion.png: build/%/reports/route_estimate.rpt $(PNR_SCRIPTS)/picture.py
 	DEF=build/$*/placed.def CONGESTION=build/$*/reports/congestion.csv PICTURE=$@ PICTURE_WIDTH=480 \
-	  PICTURE_HEIGHT=$(if $(filter wcb_top,$*),600,580) EXTRA_LEFS=$(if $(filter wcb_top,$*),$(BANK_LEF)) \
+	  PICTURE_HEIGHT=$(if $(filter wcb_top,$*),560,580) EXTRA_LEFS=$(if $(filter wcb_top,$*),$(BANK_LEF)) \
 	  $(PYTHON) $(PNR_SCRIPTS)/picture.py
