@@ -56,13 +56,14 @@ Port           ``func``, ``bist`` ``shift``  Notes
 
 Each clock pin drives a single BUFx24 placed beside it, which roots the
 block's own tree. The clock pins of the four banks are kept away from the tree
-builder. Each is fed instead by a BUFx12 beside the bank pin, tapped from the
-point of the built ``clk_core`` tree at which the bank's registers arrive at
-the mean latency of the top's own registers. The bank's registers are counted
-at the pin arrival plus the mean insertion delay of the bank's timing view at
-SS (275.9 ps in the finished bank's view with its extracted wires, run V2 of
-``runs/runs.rst``). The bank insertion is therefore balanced inside the block,
-and you need to balance each clock only up to the block's pin.
+builder. Each is fed instead by a tap buffer of its own beside the driver of
+the ``clk_core`` tree net at which the bank's registers come nearest the mean
+latency of the top's own registers at SS and at FF. The bank's registers are
+counted at the pin arrival plus the mean insertion delay of the bank's timing
+view at that corner (273.7 ps at SS and 174.7 ps at FF in the views of the
+rebuilt bank, run W9 of ``runs/runs.rst``). The bank insertion is therefore
+balanced inside the block, and you need to balance each clock only up to the
+block's pin.
 
 Both resets are active low and may be asserted asynchronously, alone or
 together, in any cycle. Each is released through a synchronizer in its own
@@ -200,7 +201,7 @@ the placed bank. Its clock tree and routing read the finished bank's views, so
      - Contents
    * - ``build/wcb_bank/wcb_bank.lef``
      - abstract, 154.332 x 172.8 um, signal pins on the east edge on M4 and M6,
-       supply pins as M6 straps every 5.4 um, obstructions on M1 to M6
+       supply pins as M6 straps every 5.4 um, obstructions over the whole outline on M1 to M6
    * - ``build/wcb_bank/early/wcb_bank_SS.lib``,
        ``build/wcb_bank/early/wcb_bank_FF.lib``
      - early timing views at SS and FF, for the top's floorplan and placement
@@ -213,6 +214,13 @@ every figure taken from them is an estimate.
 
 ``make views-LEVEL`` writes the views below to ``build/LEVEL/views/`` from the
 final database, in one OpenROAD session for each corner and one for each mode.
+Each view is then read back by the tool that consumes it, and the stage fails
+on a view that cannot be read: OpenROAD reads the abstract into a fresh
+database and checks its size, pins and obstructions, and OpenSTA links the
+netlist with each corner's Liberty and SPEF (every driven net annotated) and
+reads each mode's SDC. ``make pin-order`` writes the pin order of both levels
+(``doc/pin_order_wcb_bank.txt``, ``doc/pin_order_wcb_top.txt``) from their
+final databases.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +243,10 @@ final database, in one OpenROAD session for each corner and one for each mode.
        includes the bank's GDS)
    * - ``wcb_bank.lef``
      - a copy of ``build/wcb_bank/wcb_bank.lef`` (bank only)
+   * - ``wcb_top.lef``
+     - the top's abstract (top only): its pins, the M9 supply straps as
+       supply pins, and obstructions over the whole outline on every layer
+       it uses, open over the keep-out on M1 to M7
 
 The top's timing view at each corner is written against the bank's view at the
 same corner. The kit has no layout for the SRAMs, so they remain empty cells in

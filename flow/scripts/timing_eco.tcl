@@ -54,6 +54,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Free the top's test wire repeaters, which placement keeps from the repair's buffer removal. This
+# repair adds buffers only, and a repeater left dont_touch stopped it on the net that drives it
+# (RSZ-3006).
+set repeaters [get_cells -quiet test_wire*]
+if {[llength $repeaters]} {
+  unset_dont_touch $repeaters
+}
+
 # The whole route that follows moves wires: after a first round at the bare limit, another select
 # net came out at 332 ps against 320, so slew is repaired with a 20% margin.
 repair_design -slew_margin 20
