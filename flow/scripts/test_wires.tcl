@@ -540,16 +540,22 @@ set removed [expr {$cells_before - [llength [$block getInsts]]}]
 # pins, legalization moved those on a bank far off, and the setup repair of the later stages
 # removed them, which left up to 1.6 ns of slew at the bank pins.
 estimate_parasitics -placement
-set repeaters 0
+set repeaters {}
 foreach plan $plans {
   lassign $plan source_pin load_names chains points
   foreach point $points {
     lassign $point x y
-    set repeater [insert_buffer -load_pins $load_names -location [list $x $y] \
+    lappend repeaters [insert_buffer -load_pins $load_names -location [list $x $y] \
       -buffer_cell $repeater_cell -buffer_name test_wire]
-    set_dont_touch $repeater
-    incr repeaters
   }
 }
+
+# Join the repeaters to the supplies before they are kept from repair: the final global_connect
+# passes over dont_touch instances, and the top's whole run found 778 repeater supply pins on no net.
+global_connect
+foreach repeater $repeaters {
+  set_dont_touch $repeater
+}
+set repeaters [llength $repeaters]
 puts [format "test wires: %d repeaters on %d connections, %d old buffers removed, longest hop %.1f um" \
   $repeaters [llength $plans] $removed $longest]
