@@ -75,6 +75,16 @@ scheme = "qualified"
 from = ["u_ctrl.u_*_handshake.request_data_q", "u_ctrl.u_*_handshake.response_q"]
 reason = "words held stable in the source register while the request is up, captured on the synchronized request or acknowledge"
 
+# Scan data into the banks' chains outside the shift mode. scan_en is held at 0 in the functional and
+# BIST modes, so the banks' chain flops take their functional inputs, and the constraints time the
+# setup of these ports in the shift mode alone.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan data that a bank's chain flops take only in the shift mode, with scan_en held at 0 in func and bist"
+
 [files]
 synth = "build/wcb_top/synth.v"
 odb = "build/wcb_top/final.odb"

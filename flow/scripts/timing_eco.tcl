@@ -72,6 +72,14 @@ if {$::env(ECO_SETUP)} {
 }
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Free the locked cells that the repair resized, so that legalization can move them. On the top,
+# 47 resized cells grew in place over their neighbours and stopped legalization (DPL-0033).
+foreach inst $locked {
+  if {[dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
