@@ -333,27 +333,22 @@ bit of BIST_FAIL.
 Open items
 ==========
 
-The block is not signed off. Both levels have clock trees, global routes and
-detailed routes from the first full pass, but no whole sign-off run has read
-them, so every check of the finished layout is listed as open in
-``signoff/pending``: timing at every corner with extracted parasitics, clock
-slew, routing, antennas, the power grid and IR drop, DRC and LVS, and the
-final netlist checks. The following items also affect you.
+The block is not signed off. The bank is: rebuilt from an empty build folder,
+its whole run ends in SIGNOFF PASS (run W9 of ``runs/runs.rst``). The top's
+whole run (W10) passes routing, DRC, LVS, power and the netlist checks, and
+the following items are open, each listed in ``signoff/pending``.
 
-* The bank is signed off (run W7 of ``runs/runs.rst``). The top is not: its
-  whole run (W5) misses setup by 196.6 ps at SS and hold by 34.7 ps at FF, on
-  the host port paths into the credit counters and between the drain merge
-  and the readback and request registers.
-  Its clock tree spreads the top's registers over about 170 ps, every port
-  budget counts from their mean latency, and bank 3's clock pin was tapped
-  124.2 ps ahead of its target.
-* The scan wires from the east edge into the banks are left with one buffer
-  at the port and reach the bank pins at slews over 1 ns.
-* The top was filled and streamed from its route ECO's database; its timing
-  ECO stage was not run in this pass.
-* Static IR drop reads 0.83% in the bank (limit 1.0%) and 2.03% on VDD and
-  2.11% on VSS at the top (limit 2.0%), at the eastern banks (run W5).
-* The top's GDS has one short at bank 0's ``scan_in[7]`` pin, where the
-  top's wire touches a bank wire that the abstract's obstruction hides
-  (run W5).
+* Setup misses by 124.5 ps at SS on the host address paths into the credit
+  counters, whose logic from the port takes 528 ps against the 355 ps
+  outside budget.
+* Hold misses by 38.0 ps at SS and 24.8 ps at FF, and 23 pins exceed the
+  320 ps slew limit (up to 418 ps). The top's timing ECO, which repairs
+  both, has not yet run to its end, so the top was filled from its route
+  ECO's database.
+* The port registers spread 65.8 ps from their mean at SS and 49.9 ps at
+  TT, against 44.4 ps. The budgets in the timing tables above count from
+  that mean, so a port register that is late takes the difference from your
+  side of the path.
+* The registers of banks 0 and 1 stand up to 28 ps late against the top's
+  register mean at FF.
 * Every timing figure rests on typical-only SRAM views, derated by 10%.

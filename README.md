@@ -8,17 +8,32 @@ acknowledged. It is implemented in ASAP7 at 1.125 GHz as the top level
 `wcb_top` and the partition `wcb_bank`, placed four times from one abstract,
 with 25 SRAM macros, memory BIST and full scan.
 
-![Routed and filled top level (run T17): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
+![Routed and filled top level (run T21): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
 **Status: the bank is signed off; the top is not.** Both levels are synthesized at full size, placed,
 given clock trees, routed without a violation, filled and streamed to GDS,
-with hand-off views (runs in [runs/runs.rst](runs/runs.rst)). Whole
-sign-off runs read both finished levels in this pass. The bank is signed off: its whole run on the finished layout ends in SIGNOFF PASS (run W7, commit 7922ebd), with setup met by 10.3 ps at SS, hold by 4.4 ps at FF, 0.83% static IR drop and no DRC, LVS or route violation. The top's whole run (W5, on the top of run T17) passes routing, DRC, power, the gate-level, equivalence, crossing and constraint checks (and structure once the 17 AHB-Lite inputs that no register reads were listed, run W8), and misses setup by 196.6 ps at SS and hold by 34.7 ps at FF, the port skew and clock slew limits, the data slew limit at 82 pins, IR drop (2.11% against 2.0%) and LVS (1 short at a bank pin).
-Flat timing across both levels, on the netlists and SPEF of those runs with each bank copy by path (run X1, `runs/flat_X1.txt`), fails in 24 pin groups: the worst paths into the banks miss setup by 446.2 ps on the scan inputs, 49.1 ps on the BIST inputs and 14.7 ps on the merge inputs at SS, and the drain outputs of the banks miss hold by 5.8 ps at FF. Every open item stands in
-[signoff/pending](signoff/pending) with its figure. Bench, coverage and
-mutant figures come from the whole runs of this pass (RTL of commit
-e4c8623); layout figures come from the commits that their runs name, the
-bank's final layout from flow commit f9799af and the top's from d0beb1b.
+with hand-off views that are read back in their stage (runs in [runs/runs.rst](runs/runs.rst)).
+
+- **Bank.** Rebuilt from an empty build folder by `make signoff-wcb_bank` at commit 0eb5d0a, its
+  whole run ends in SIGNOFF PASS (run W9): setup met by 5.5 ps at SS, hold by 4.5 ps at FF,
+  0.82% static IR drop, no DRC, LVS or route violation.
+- **Top.** Its clock is now built as a structure (clock gates cloned among their registers, early
+  leaves delayed, each bank on a tap measured at SS and FF), its scan and test wires run along
+  the strips with repeaters, its grid has a strap of each rail beside every bank's centre line,
+  and the bank abstract covers the whole outline. Routed from that (run T21) and read by the
+  whole run W10, it passes routing, DRC, LVS (the short of W5 is gone), power, equivalence,
+  gate-level simulation, structure and the constraint checks. It misses setup by 124.5 ps at SS
+  on the host address paths into the credit counters (25 endpoints, W5: 196.6 ps and 235),
+  hold by 38.0 ps at SS and 24.8 ps at FF (the timing ECO, which repairs hold, stopped on an
+  error and was not run), the port skew at SS (65.8 ps against 44.4 ps, W5: 79.3 ps) and TT,
+  the slew limit at 23 pins (up to 418 ps), and the grid and IR checks, which could not count
+  389 test wire repeaters whose supply pins were left on no net. Each miss stands in
+  [signoff/pending](signoff/pending) with its figure and cause.
+
+Layout figures come from the runs that the table names: the bank's from W9 (flow of commit
+0eb5d0a), the top's from T21 (flow of commit 2ca28d7 through the route ECO) and W10 (constraints
+and configuration of commit 5659230). Bench, coverage and mutant figures come from the RTL of
+commit e4c8623.
 
 ## RTL freeze
 
@@ -32,27 +47,28 @@ figures below come from that RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +10.3 ps setup at SS, +4.4 ps hold at FF; top setup -196.6 ps at SS, hold -34.7 ps at FF (**open**) | runs W7, W5 |
-| Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -48.2 ps after the 150 um wire cap (**open**) | runs R10, T14 |
-| Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, runs W5, W7 |
-| RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, runs W5, W7 |
+| Core clock, func and bist | 888.9 ps | bank +5.5 ps setup at SS, +4.5 ps hold at FF; top setup -124.5 ps at SS, hold -38.0 ps at SS and -24.8 ps at FF (**open**) | runs W9, W10 |
+| Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -54.3 ps on the host credit path after the placement repair (**open**) | runs R10, T21 |
+| Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, runs W9, W10 |
+| RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, runs W9, W10 |
 | Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 | bench `test=workload` |
 | Readback port to acknowledgment | at most 5 cycles | 5 | bench, top RTL |
 | Drain read to media data beat | at most 6 cycles | 3 to 4 | bench, top RTL |
 | BIST on all 25 macros | under 30,000 cycles, flags a forced bit | 10,243 cycles, flags bank 2 data SRAM 1 only | bench `test=bist`, `test=bist_fault` |
 | Scan chains | at most 700 flops, one level and clock each | bank 16 chains of 511 or 512, top 15 of 464 or 465 on `clk_core` and 1 of 109 on `clk_fab` | [chain maps](doc/) |
 | Bank starting utilization | 53% | 52.9% | `make check-floorplan-wcb_bank` |
+| Outline at RTL freeze | bank at most 26,670 um2, top at most 174,105 um2 | 26,669 um2 and 174,102 um2 | runs W9, W10 |
 | Channels between banks | at most 12 um | 10.08 um | `make floorplan-wcb_top`, run P9 |
 | Keep-out 30 x 30 um, 5 um halo, M1 to M7 | clear | clear at placement | `make check-floorplan-wcb_top` |
-| Routing layers | bank M1 to M6, top M1 to M7 | routed on those layers | runs R10, T17 |
-| Detailed route violations | none | 0 at both levels; the bank after its two ECO stages, the top at its eighth iteration | runs E2, T17, W7, W5 |
-| GDS and hand-off views | both levels | GDS of both filled levels; SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, the bank's LEF | runs V2, T17 |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.83%; top 2.03% on VDD and 2.11% on VSS (**open**) | runs W4, W5 |
-| Power at sign-off's corner | reported | bank 47.7 mW; top 213.5 mW with the four banks | runs W6, W5 |
-| SLVT share | at most 35% | bank 0.0% at placement and 13 SLVT cells from its threshold-voltage ECO; top 0.3% at placement | runs P7, E2, P9 |
-| Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 53,804 final with taps | `make synth`, run E2 |
-| Cells, top (planned 17,000) | estimate | 28,565 synthesized, 49,836 final with taps | `make synth`, run T17 |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS; top: not signed off | runs W7, W5 |
+| Routing layers | bank M1 to M6, top M1 to M7 | routed on those layers | runs W9, T21 |
+| Detailed route violations | none | 0 at both levels; the bank after its ECO stages, the top at its 20th iteration | runs W9, T21, W10 |
+| GDS and hand-off views | both levels | GDS of both filled levels; SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists, both abstracts, each read back in its stage; the pin order of both levels in `doc/` | runs W9, W10 |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.82%; top 0.906% on VDD and 0.929% on VSS with the new grid on W5's layout; W10 could not count the test wire repeaters' current (see W10b) | runs W9, I1, W10 |
+| Power at sign-off's corner | reported | bank 47.7 mW; top 215.4 mW with the four banks | runs W9, W10 |
+| SLVT share | at most 35% | bank 19 SLVT cells from its threshold-voltage ECO; see the own checks | runs W9, C3 |
+| Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,872 placed | `make synth`, run W9 |
+| Cells, top (planned 17,000) | estimate | 28,565 synthesized, 49,412 in the final netlist | `make synth`, run W10 |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS; top: not signed off | runs W9, W10 |
 
 The planned cell counts do not hold. The bank holds about 8,200 flops, 4,268 of
 them in its six-line input queue, and the top about 7,200 at eight verify
@@ -66,52 +82,45 @@ from 40,130 to 39,758 with its logic proved unchanged.
 ## What is closed and what is open
 
 Closed: the specification with its derived sizes and budgets, the interface,
-the design review table, both protocol models (pass, and every design rule
+the design review tables, both protocol models (pass, and every design rule
 switched off gives a counterexample), the Python reference model, the full
 RTL and its freeze, the twelve-run bench (all pass) with the retire goal met,
 the mutants of both levels, coverage in CI, constraints by mode for both
 levels, and the own checks listed below with their self-tests. The bank is
-built to GDS and hand-off views with a clean route, and its whole sign-off
-run passes every check (SIGNOFF PASS, run W7). The top is placed, given its
-clock tree and routed with no violation, filled and streamed with the banks
-merged.
+rebuilt by `make signoff-wcb_bank` from an empty build folder and signed off
+(run W9). At the top, the LVS short of W5 is gone with a bank abstract whose
+obstructions cover its whole outline, the top's levels check reads the
+signed-off bank's report, and the top's views (Liberty at three corners, SPEF,
+SDC, netlist and its own abstract) are built and read back.
 
-Open, each with a row in [signoff/pending](signoff/pending):
+Open, each with a row in [signoff/pending](signoff/pending) where the
+sign-off command measures it:
 
-- The top's timing (setup -196.6 ps at SS, hold -34.7 ps at FF, run W5). Its clock tree leaves about 170 ps
-  of skew between its own registers and every port budget counts from their
-  mean latency, so the host port paths into the credit counters miss setup;
-  bank 3's clock pin was tapped 124.2 ps early, because the tap procedure
-  picks a tree net by arrival time alone; and the top's timing ECO, which
-  would repair hold, needs a whole reroute of the top and was not run (runs
-  T15 to T17).
-- The scan wires from the east edge into the banks: the long-wire repair
-  cannot place repeaters over a bank, so each keeps one buffer at its port
-  and reaches its bank pin at a slew over 1 ns (run T16).
-- LVS at the top: one short where the top's scan wire lands on bank 0's
-  `scan_in[7]` pin and touches the bank's internal net `bist_fail[11]`; the
-  bank's abstract hides its own wires next to its pins from the top's router
-  (run W5).
-- Static IR drop at the top: 2.03% on VDD and 2.11% on VSS at the eastern
-  banks against 2.0% (run W5).
-- Flat timing across the bank boundary (run X1), as above, and the top's
-  levels check, which read the bank's report of run W4 (setup -1.9 ps)
-  rather than W7.
-- The own checks on the final layouts (run C1 of runs/runs.rst, `make
-  check-xprop check-scan-shift-wcb_top check-sram-slack-wcb_top
-  check-slvt-wcb_top check-maps-wcb_top check-clock-slew-wcb_top`): the
-  four-state reset simulation, the SRAM-pin setup slack (worst 139.1 ps
-  against 40 ps) and the SLVT share (1.2% against 35%) pass. The scan
-  shift simulation fails: 7 of the top's own chains (bits 64 to 70) do not
-  shift as the chain map says, while all 64 bank chains and the other top
-  chains do; not yet analysed. The map check fails on 16 entries whose
-  names differ only by escaped brackets (`\[` in the database, `[` in the
-  map), a fault of the check that is not yet mended. No SDC sets a clock
-  slew limit, so the clock-slew check has nothing to measure. These are
-  listed misses.
-- The top's GDS holds the bank of run E2. The bank's threshold-voltage ECO
-  changed the flavour of 13 of its cells after the top was streamed and
-  checked; `make` streams the top again from the final bank.
+- The top's setup on the host address paths into the credit counters
+  (-124.5 ps at SS, 25 endpoints, run W10). The path holds 528 ps of logic
+  from the port through the bank hash and the credit select against a 355 ps
+  outside budget, and its capture registers sit 46 ps ahead of the register
+  mean.
+- The top's hold (-38.0 ps at SS, -24.8 ps at FF) and slew (23 pins up to
+  418 ps): the top's timing ECO, which repairs both, stopped on a repeater
+  kept from repair (RSZ-3006) and, in a trial, on resized cells in
+  legalization (DPL-0033). Both are mended in the flow, and the ECO has not
+  yet run to its end on the top.
+- The top's port skew (65.8 ps at SS against 44.4 ps, W5: 79.3 ps). The
+  structured tree of T21 left no port register outside the window before
+  repair, but the repair and legalization after the bank taps moved the
+  media write and host data leaves late.
+- The gating checks of the top's largest clock gates, whose enables come
+  from ports (design review D2): two changes to the gates' bands made them
+  worse and were taken back (runs T22, T23).
+- Bank 0 and 1 registers stand up to 28 ps late against the top's register
+  mean at FF, beyond the 25 ps aim, because their long tap wires run
+  relatively slower at FF than the tree's cells (run T21).
+- Flat timing across the bank boundary and the own checks on the final
+  layouts of W9 and T21 (runs X2 and C3, below).
+- The top's GDS and views are of T21 without its timing ECO; the release
+  run (`make signoff` from a clean checkout, then `--release`) has not been
+  made, so the design is not signed off.
 
 Mutants that survive the bench (`make ci`, commit 5808598), with the reason
 where one is known: at the top, the BIST's down-element address order (the
@@ -149,8 +158,9 @@ Other targets: `make place-LEVEL` (through detailed placement),
 the last violations, the timing ECO on the extracted wires with a whole
 reroute, the threshold-voltage ECO of the last setup misses, fill and GDS), `make views-LEVEL` (the hand-off views of a
 finished level, one session a corner: SPEF and Liberty at SS, TT and FF, the
-netlist, the GDS, plain SDC of each mode and the bank's LEF), `make
-bank-abstract`, `make layout-pictures`, `make chain-maps`, `make model` (the
+netlist, the GDS, plain SDC of each mode and the level's abstract, each read
+back by OpenROAD or OpenSTA), `make pin-order` (the pin order of both levels
+in `doc/`), `make bank-abstract`, `make layout-pictures`, `make chain-maps`, `make model` (the
 Murphi models and the reference model), `make checks` and `make
 checks-selftest` (the own checks and their runs on broken inputs). `make
 signoff` builds each level to GDS and its views, runs `signoff run` on the
@@ -160,7 +170,7 @@ hours. `THREADS` (default 4) sets the threads of each OpenROAD session.
 
 Tools: the machine's `signoff` command is the project's sign-off and only
 SIGNOFF PASS counts as signed off. The flow uses Yosys with read_slang,
-OpenROAD and OpenSTA, Verilator and Icarus Verilog, KLayout for the pictures,
+OpenROAD and OpenSTA (`openroad`, `sta`), Verilator and Icarus Verilog, KLayout for the pictures,
 and Debian's rumur for the protocol models, with the ASAP7 kit in place at
 `$FLOW_HOME/platforms/asap7`. `build/` holds every generated file and can be
 a link to a cache folder; `make` rebuilds everything from the committed
