@@ -26,9 +26,11 @@ with hand-off views that are read back in their stage (runs in [runs/runs.rst](r
   on the host address paths into the credit counters (25 endpoints, W5: 196.6 ps and 235),
   hold by 38.0 ps at SS and 24.8 ps at FF (the timing ECO, which repairs hold, stopped on an
   error and was not run), the port skew at SS (65.8 ps against 44.4 ps, W5: 79.3 ps) and TT,
-  the slew limit at 23 pins (up to 418 ps), and the grid and IR checks, which could not count
-  389 test wire repeaters whose supply pins were left on no net. Each miss stands in
-  [signoff/pending](signoff/pending) with its figure and cause.
+  and the slew limit at 23 pins (up to 418 ps). The grid, IR and crossing checks of W10
+  could not count 389 test wire repeaters whose supply pins were left on no net and found 64
+  scan inputs without a crossing entry; with both mended, the partial run W10b passes the grid,
+  crossing, power and LVS checks. Each miss stands in [signoff/pending](signoff/pending) with its
+  figure and cause.
 
 Layout figures come from the runs that the table names: the bank's from W9 (flow of commit
 0eb5d0a), the top's from T21 (flow of commit 2ca28d7 through the route ECO) and W10 (constraints
@@ -116,8 +118,11 @@ sign-off command measures it:
 - Bank 0 and 1 registers stand up to 28 ps late against the top's register
   mean at FF, beyond the 25 ps aim, because their long tap wires run
   relatively slower at FF than the tree's cells (run T21).
-- Flat timing across the bank boundary and the own checks on the final
-  layouts of W9 and T21 (runs X2 and C3, below).
+- Flat timing across the bank boundary (run X2): every pin group now meets
+  setup and hold in every mode (worst +46.1 ps setup, +4.5 ps hold), but the
+  top's side of four groups (merge, BIST and reset inputs, drain outputs)
+  uses more than its half of the period, which the check counts as a miss.
+  The other own checks pass on the final layouts (run C3).
 - The top's GDS and views are of T21 without its timing ECO; the release
   run (`make signoff` from a clean checkout, then `--release`) has not been
   made, so the design is not signed off.
