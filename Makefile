@@ -57,7 +57,7 @@ RESTORED_DATES := $(shell $(PYTHON) flow/scripts/restore_dates.py)
 export THREADS FLOW_HOME PLATFORM_DIR LIB_DIR TECH_LEF SC_LEFS SC_GDS DONT_USE
 export SYNTH_LIBS SLOW_LIBS TYPICAL_LIBS FAST_LIBS SRAM_LIBS SRAM_LEFS RTL
 
-.PHONY: all synth early check model-test ci signoff model clean chain-maps
+.PHONY: all synth early check model-test ci signoff release model clean chain-maps
 all: synth
 
 # Synthesis
@@ -104,10 +104,21 @@ signoff: $(LEVELS:%=signoff-%)
 
 signoff-wcb_top: signoff-wcb_bank
 
+# The verdict is the run's last line: only SIGNOFF PASS passes, and SIGNOFF OPEN, which exits 0
+# with pending items, does not. SIGNOFF_FLAGS=--release makes each level's run a release run.
+SIGNOFF_FLAGS ?=
 signoff-%: build/%/views/done
 	@mkdir -p build/signoff
-	set -o pipefail; if $(SIGNOFF) run signoff/$*.toml -j $(THREADS) 2>&1 | tee build/signoff/$*.log; \
-	  then echo PASS > build/signoff/$*.verdict; else echo FAIL > build/signoff/$*.verdict; fi
+	-set -o pipefail; $(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(THREADS) 2>&1 | tee build/signoff/$*.log
+	@verdict=$$(tail -n 1 build/signoff/$*.log | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p'); \
+	  echo "$${verdict:-NONE}" > build/signoff/$*.verdict; echo "$*: $${verdict:-no verdict}"
+
+# The release bars at each level, after make signoff: nothing may be open
+release:
+	@failed=""; for level in $(LEVELS); do \
+	  set -o pipefail; $(SIGNOFF) run signoff/$$level.toml --release -j $(THREADS) 2>&1 \
+	    | tee build/signoff/$$level.release.log || failed="$$failed $$level"; \
+	done; if [ -n "$$failed" ]; then echo "release: FAIL$$failed"; exit 1; fi; echo "release: PASS"
 
 # Protocol models
 model:

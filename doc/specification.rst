@@ -769,6 +769,15 @@ blocks M1 to M7 and carries a 5 um halo, which makes 35 x 35 um. It fits in the
 are cut back to its east edge. The channel between the banks of a column is
 10.08 um, within the 12 um allowed for plain channels.
 
+The host credit control (the credit counters, ``host_ready``, the credit
+returns and the hash and select logic between them and the host pins) is kept
+in a placement region over the south strip beside the ``host_valid``,
+``host_ready`` and ``host_addr`` pins (``flow/scripts/host_control.tcl``).
+Left free, the placer drew it 310 um north toward the banks' ingress pins, and
+the wire from the hash to the counters cost about 230 ps of buffers against
+the port's input budget (run W10). Its paths to the banks start and end at
+registers, and those carry the distance.
+
 Host and acknowledgment pins are on the south edge, with ``clk_core`` on the
 spine axis. Media write and readback pins are on the north edge. AHB-Lite,
 test, ``clk_fab`` and the reset pins are on the east edge, where they sit only
@@ -814,6 +823,15 @@ to keep every register near it:
   among its own registers. The drain merge, host data, media beat and
   readback input gates each clock about 600 registers, and their long
   subtrees once made the tree builder delay every other register by 370 ps.
+- No clock gate's enable comes from a port. A gate that stands ahead of 600
+  registers sees the clock about 165 ps before them, which leaves a port's
+  input budget no room for the wire to the gate: with their enables from
+  ports, the host data gate missed its setup by 85.7 ps and the media beat
+  gate by 55.2 ps (run W10). The host data gate therefore opens in every
+  cycle that ``host_ready`` is high (a bank reads the data only behind
+  ``ing_valid``), and the media beat gate opens for every cycle of a data
+  beat, with ``media_wr_ready`` choosing between the seal record and the held
+  beat in the registers' own input.
 - A leaf net whose registers are early at both corners gets delay buffers
   ahead of its driver, until it is within about 20 ps of the mean.
 - Each bank builds its own tree from its clock pin at the middle of its spine

@@ -103,10 +103,12 @@ build/%/pdn.odb: build/%/floorplan.odb $(PNR_SCRIPTS)/pdn.tcl $(PNR_SCRIPTS)/gri
 	$(call pnr_env,$*) INPUT=build/$*/grid.odb OUTPUT=$@ \
 	  $(openroad_python) $(PNR_SCRIPTS)/pins.py 2>&1 | tee build/$*/logs/pins.log
 
-# Global placement
+# Global placement. The top keeps its host credit control beside the host pins.
+wcb_top_PLACE_REGIONS := $(PNR_SCRIPTS)/host_control.tcl
+build/wcb_top/global_place.odb: $(wcb_top_PLACE_REGIONS)
 build/%/global_place.odb: build/%/pdn.odb flow/sdc/%_func.sdc $(PNR_SCRIPTS)/global_place.tcl \
     $(PNR_SCRIPTS)/libraries.tcl $(PNR_SCRIPTS)/flow_constraints.tcl
-	$(call pnr_env,$*) INPUT=$< SDC=flow/sdc/$*_func.sdc OUTPUT=$@ \
+	$(call pnr_env,$*) INPUT=$< SDC=flow/sdc/$*_func.sdc OUTPUT=$@ PLACE_REGIONS=$($*_PLACE_REGIONS) \
 	  $(openroad_tcl) -log build/$*/logs/global_place.log $(PNR_SCRIPTS)/global_place.tcl
 	@! grep -E "^\[WARNING STA-[0-9]+\] .* not found" build/$*/logs/global_place.log \
 	  || { echo "global place: a constraint of flow/sdc/$*_func.sdc matches nothing"; rm -f $@; exit 1; }
@@ -146,9 +148,13 @@ STAGE_SCRIPTS := $(PNR_SCRIPTS)/corners.tcl $(PNR_SCRIPTS)/flow_constraints.tcl 
 
 # Clock tree, with setup and hold repaired, and at the top the latency of its registers at both corners
 wcb_top_GATE_SPAN := 60
+# and clocks at most this many registers. At T21's tree stage the host data gates held 152
+# registers each and stood on the register mean, while the media beat gates held 203 and their
+# registers came out up to 51 ps late, against the 44.4 ps that port registers may stand off it.
+wcb_top_GATE_REGISTERS := 160
 build/%/cts.odb: build/%/placed.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(PNR_SCRIPTS)/cts.tcl $(STAGE_SCRIPTS)
 	$(call pnr_env,$*) INPUT=$< SDC=flow/sdc/$*_func.sdc OUTPUT=$@ STAGE=cts REPORT=build/$*/reports/cts.rpt \
-	  GATE_SPAN=$($*_GATE_SPAN) $(openroad_tcl) -log build/$*/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
+	  GATE_SPAN=$($*_GATE_SPAN) GATE_REGISTERS=$($*_GATE_REGISTERS) $(openroad_tcl) -log build/$*/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
 	$(if $(filter wcb_top,$*),for corner in SS FF; do \
 	  $(call pnr_env,$*,$$corner) INPUT=$@ SDC=flow/sdc/$*_func.sdc REPORT=build/$*/reports/clock_$$corner.rpt \
 	    BANK_LIB=build/wcb_bank/views/wcb_bank_$$corner.lib \

@@ -109,10 +109,14 @@ module wcb_host_if
     end
   end
 
-  // input register data, shared by the four banks
+  // Input register data, shared by the four banks. It loads in every cycle that host_ready is
+  // high, whether or not host_valid is, and a bank reads it only behind ing_valid. The gate's
+  // enable is then a register, where host_valid through accept missed the gate's setup after
+  // layout (85.7 ps at SS): the port's budget leaves no room for the wire to gates that stand
+  // ahead of 600 registers in the clock tree.
   wcb_clock_gate u_data_gate (
     .clk      (clk),
-    .enable   (accept),
+    .enable   (host_ready),
     .test_mode(test_mode),
     .gated_clk(data_clk)
   );

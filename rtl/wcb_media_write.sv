@@ -85,18 +85,23 @@ module wcb_media_write
   assign entry_index = line_entry;
   assign seal_record = {held_crc, held_seq, media_wr_addr};
 
-  // beat register holds the line, then its seal record
+  // Beat register holds the line, then its seal record. The gate opens for every cycle of a data
+  // beat, and media_wr_ready selects between the record and the held beat in the register's own
+  // input. With media_wr_ready in the gate's enable, the port missed the gate's setup after
+  // layout (55.2 ps at SS), since the gate stands ahead of 600 registers in the clock tree.
   wcb_clock_gate u_beat_gate (
     .clk      (clk),
-    .enable   (line_capture || data_done),
+    .enable   (line_capture || data_beat),
     .test_mode(test_mode),
     .gated_clk(beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
     if (data_beat) begin
-      media_wr_data <= {{(LINE_BITS - RECORD_BITS){1'b0}}, seal_record};
-      media_wr_be <= '0;
+      if (media_wr_ready) begin
+        media_wr_data <= {{(LINE_BITS - RECORD_BITS){1'b0}}, seal_record};
+        media_wr_be <= '0;
+      end
     end else begin
       media_wr_data <= line_data;
       media_wr_be <= line_be;

@@ -2,8 +2,9 @@
 # A gate whose registers spread along the spine is cloned, one gate for each band of its registers,
 # and each gate stands at the middle of its own registers. Four of the top's gates each clocked
 # about 600 registers over up to 300 um, and the tree builder then delayed every other register by
-# about 370 ps to match their subtrees.
-proc clone_clock_gates {block span} {
+# about 370 ps to match their subtrees. A band also holds at most a set number of registers, since
+# a deeper subtree behind a gate leaves its registers late.
+proc clone_clock_gates {block span most} {
   set unit [$block getDbUnitsPerMicron]
   set gates {}
   foreach inst [$block getInsts] {
@@ -25,11 +26,11 @@ proc clone_clock_gates {block span} {
       continue
     }
 
-    # Split the registers into bands of about the span along the spine
+    # Split the registers into bands of about the span along the spine, and of at most the count
     set sinks [lsort -integer -index 0 $sinks]
     set low [lindex $sinks 0 0]
     set high [lindex $sinks end 0]
-    set bands [expr {max(1, int(ceil(($high - $low) / double($span * $unit))))}]
+    set bands [expr {max(1, int(ceil(($high - $low) / double($span * $unit))), int(ceil([llength $sinks] / double($most))))}]
     set size [expr {int(ceil([llength $sinks] / double($bands)))}]
 
     for {set band 0} {$band < $bands} {incr band} {

@@ -40,7 +40,7 @@ if {$::env(LEVEL) eq "wcb_top"} {
   source $::env(FLOW_SCRIPTS)/bank_clocks.tcl
   set bank_clocks [detach_bank_clocks $block]
   source $::env(FLOW_SCRIPTS)/clock_gates.tcl
-  clone_clock_gates $block $::env(GATE_SPAN)
+  clone_clock_gates $block $::env(GATE_SPAN) $::env(GATE_REGISTERS)
 }
 
 # Buffer each clock port of the top beside its pin. The port is driven by a BUFx2, and the roots of

@@ -8,4 +8,10 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
+# Cells that a level keeps in placement regions, moved into them after the spreading. The global
+# placer diverged with the top's small region in place (GPL-0305).
+if {$::env(PLACE_REGIONS) ne ""} {
+  source $::env(PLACE_REGIONS)
+}
+
 write_db $::env(OUTPUT)

@@ -114,6 +114,10 @@ for inst in list(block.getInsts()):
     scan_inst.setOrient(inst.getOrient())
     scan_inst.setLocation(location[0], location[1])
     scan_inst.setPlacementStatus(inst.getPlacementStatus())
+    # A flop in a placement region (the top's host control) keeps it
+    group = inst.getGroup()
+    if group is not None:
+        group.addInst(scan_inst)
     odb.dbInst_destroy(inst)
     scan_inst.rename(name)
     swapped.append(scan_inst)
