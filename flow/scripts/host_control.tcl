@@ -53,7 +53,11 @@ if {[llength $registers] != 17} {
 set d_pins [get_pins -of_objects $registers -filter "direction == input"]
 set members {}
 foreach cell [concat $registers [get_fanin -to $d_pins -flat -only_cells]] {
+  # The cone's ports come back as the top cell, which has no instance
   set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} {
+    continue
+  }
   set inst_name [$inst getName]
   if {[dict exists $members $inst_name]} {
     continue

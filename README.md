@@ -39,11 +39,17 @@ commit e4c8623.
 
 ## RTL freeze
 
-The RTL is frozen at commit e4c8623, the last change that the bench's retire
+The RTL was frozen at commit e4c8623, the last change that the bench's retire
 goal called for (a drain read now passes a same-bank release in the top's
 request FIFO). A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit message. The bench, coverage and mutant
-figures below come from that RTL.
+failing test, named in its commit message. One has been made since: commit
+0f1bb97 takes the enables of the top's host data and media beat clock gates
+off the ports, because W10's timing report showed both gates' setup missed
+(85.7 ps and 55.2 ps at SS) by a port budget that leaves no room for the wire
+to a gate ahead of 600 registers. The bench passes all 16 items on that RTL
+with the same figures, and coverage passes (run B1 in the runs record; the
+gate-level simulation of that run read netlists of the earlier RTL, and the
+release run simulates the new ones).
 
 ## Targets and results
 
