@@ -240,3 +240,61 @@ reported only faults shown with a failing case. Runs are those of
        beside its pin before the path is planned.
      - the same case now gives ``test wires: output13990 moved beside its
        pin at (416.7, 36.0)`` and plans 148 connections
+
+Review of the port-free clock gate enables and the host control region
+======================================================================
+
+The change that takes the host data and media beat gates' enables off the
+ports, keeps the host credit control in a region beside the host pins, caps a
+clock gate at 160 registers and estimates the top's clock wires on M6 was
+reviewed in the same way before its first whole run. The reviewer worked the
+port protocols with back-pressure, reset, test and BIST modes, the banks' use
+of the ingress data, the region's size and paths, scan order, hold and
+equivalence through it, and found no fault there beyond the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 31 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - **D5** The media beat gate's enable still reads ``media_wr_ready``:
+       a seal beat with ``media_wr_ready`` high and the next line offered
+       decides ``line_capture`` through ``line_free``, and W10's netlist
+       holds a second, four-cell path from the port to the gate's enable.
+     - high
+     - The gate opens for every data beat and every cycle in which a line
+       could be captured (``line_expected`` with the register empty or on
+       its seal beat), and ``line_capture`` chooses load or hold in the
+       registers' input.
+     - bench (all 16 items pass), the release run's slack check
+   * - **D6** ``ing_valid[3:0]``, decided from ``host_addr`` through the
+       hash, stayed outside the region, 270 um from the hash, where they
+       missed by 37 ps in W10.
+     - high
+     - The bank valids and the write count join the region (22 registers).
+     - the release run's slack check
+   * - **D7** The detailed placer keeps every cell that is not a member out
+       of a region, whatever its type. The region covered the host pins, so
+       their port buffers would stand 10 um away.
+     - low
+     - The region starts 5 um above the die edge, and the rows below it
+       take the port buffers.
+     - the release run's placement
+   * - **D8** The bench holds ``host_addr``, ``host_be`` and ``host_data``
+       while ``host_valid`` is low, so it cannot tell the new host data gate
+       from the old.
+     - low
+     - The host driver draws new random values in every idle cycle.
+     - bench (all 16 items pass). With the bank ingress made to capture
+       data outside its valid, the bench fails, and in four runs earlier
+       than with held values (``conflict`` at cycle 892 against 17,367).
+   * - **D9** The specification still gave one clock gate for each 60 um
+       band and said that no gate's enable comes from a port, while the
+       media side-data and readback input gates still take port terms.
+     - low
+     - The specification gives the 160-register cap and names the gates
+       that keep port terms.
+     - documentation

@@ -770,9 +770,12 @@ are cut back to its east edge. The channel between the banks of a column is
 10.08 um, within the 12 um allowed for plain channels.
 
 The host credit control (the credit counters, ``host_ready``, the credit
-returns and the hash and select logic between them and the host pins) is kept
-in a placement region over the south strip beside the ``host_valid``,
-``host_ready`` and ``host_addr`` pins (``flow/scripts/host_control.tcl``).
+returns, the bank valids ``ing_valid`` and the hash and select logic between
+them and the host pins) is kept in a placement region over the south strip
+beside the ``host_valid``, ``host_ready`` and ``host_addr`` pins
+(``flow/scripts/host_control.tcl``). The region starts 5 um above the die's
+south edge, which leaves the rows below it to the pins' port buffers, since
+the detailed placer keeps every other cell out of a region.
 Left free, the placer drew it 310 um north toward the banks' ingress pins, and
 the wire from the hash to the counters cost about 230 ps of buffers against
 the port's input budget (run W10). Its paths to the banks start and end at
@@ -818,22 +821,29 @@ the pin drives the top's tree. The tree runs north up the spine and feeds the
 top registers. Its register mean sets the port budgets, so the tree is shaped
 to keep every register near it:
 
-- A clock gate whose registers spread more than 60 um along the spine is
-  cloned, one gate for each 60 um band of its registers, and each gate stands
+- A clock gate whose registers spread more than 60 um along the spine, or
+  that clocks more than 160 registers, is cloned, one gate for each band of
+  its registers of at most 60 um and 160 registers, and each gate stands
   among its own registers. The drain merge, host data, media beat and
   readback input gates each clock about 600 registers, and their long
   subtrees once made the tree builder delay every other register by 370 ps.
-- No clock gate's enable comes from a port. A gate that stands ahead of 600
-  registers sees the clock about 165 ps before them, which leaves a port's
-  input budget no room for the wire to the gate: with their enables from
-  ports, the host data gate missed its setup by 85.7 ps and the media beat
-  gate by 55.2 ps (run W10). The host data gate therefore opens in every
-  cycle that ``host_ready`` is high (a bank reads the data only behind
-  ``ing_valid``), and the media beat gate opens for every cycle of a data
-  beat, with ``media_wr_ready`` choosing between the seal record and the held
-  beat in the registers' own input.
+- The host data gate and the media beat gate, each ahead of about 600
+  registers, take no enable from a port. Such a gate sees the clock about
+  165 ps before its registers, which leaves a port's input budget no room for
+  the wire to it: with their enables from ports, the two gates missed their
+  setup by 85.7 ps and 55.2 ps (run W10). The host data gate therefore opens
+  in every cycle that ``host_ready`` is high (a bank reads the data only
+  behind ``ing_valid``). The media beat gate opens for every cycle of a data
+  beat and every cycle in which a line could be captured, and
+  ``media_wr_ready`` and the capture choose between loading and holding in the
+  registers' own input. The smaller side-data gate of the media write and the
+  readback input gate still take port terms in their enables.
 - A leaf net whose registers are early at both corners gets delay buffers
   ahead of its driver, until it is within about 20 ps of the mean.
+- The tree stage estimates the top's clock wires with M6's resistance and
+  capacitance. The routed clock runs mostly on the upper layers, and with the
+  M5 estimate the registers' offsets from the mean moved by up to 47 ps after
+  routing (run K1).
 - Each bank builds its own tree from its clock pin at the middle of its spine
   edge. The top feeds that pin through a tap buffer of its own, on the net of
   its tree at which the bank's registers, with the mean insertion delay of the

@@ -61,9 +61,17 @@ export BANK_HEIGHT DATA_CHANNEL MACRO_ROW_HALO MIN_TAPPED_ROW EDGE_BAND SPINE_WI
 export COLUMN_CHANNEL SOUTH_STRIP NORTH_STRIP KEEPOUT KEEPOUT_HALO CONTROL_BAND
 export PLACE_DENSITY CELL_PAD CHAIN_LIMIT BANK_LEF BANK_LIB
 
+# Layer whose resistance and capacitance estimate the clock wires before routing. The top's
+# routed clock of T21 ran 10% faster than its tree stage's estimate on M5, and the registers'
+# offsets from their mean moved by 17.4 ps (standard deviation, up to 46.9 ps); estimated on M6, the
+# same tree came within 7.9 ps of the routed mean and 11.7 ps of the offsets (up to 23.3 ps).
+wcb_bank_CLOCK_RC_LAYER := M5
+wcb_top_CLOCK_RC_LAYER := M6
+
 # Per-level environment of every stage
 pnr_env = set -o pipefail; mkdir -p build/$(1)/logs build/$(1)/reports; \
   LEVEL=$(1) FLOW_SCRIPTS=$(PNR_SCRIPTS) CORNER=$(or $(2),SS) MAX_LAYER=$($(1)_MAX_LAYER) \
+  CLOCK_RC_LAYER=$($(1)_CLOCK_RC_LAYER) \
   UTILIZATION=$($(1)_UTILIZATION) CORE_HEIGHT=$(BANK_HEIGHT)
 openroad_tcl = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 openroad_python = $(OPENROAD) -python -no_splash -exit -threads $(THREADS)
@@ -152,7 +160,7 @@ wcb_top_GATE_SPAN := 60
 # registers each and stood on the register mean, while the media beat gates held 203 and their
 # registers came out up to 51 ps late, against the 44.4 ps that port registers may stand off it.
 wcb_top_GATE_REGISTERS := 160
-build/%/cts.odb: build/%/placed.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(PNR_SCRIPTS)/cts.tcl $(STAGE_SCRIPTS)
+build/%/cts.odb: build/%/placed.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/eco_common.tcl $(STAGE_SCRIPTS)
 	$(call pnr_env,$*) INPUT=$< SDC=flow/sdc/$*_func.sdc OUTPUT=$@ STAGE=cts REPORT=build/$*/reports/cts.rpt \
 	  GATE_SPAN=$($*_GATE_SPAN) GATE_REGISTERS=$($*_GATE_REGISTERS) $(openroad_tcl) -log build/$*/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
 	$(if $(filter wcb_top,$*),for corner in SS FF; do \

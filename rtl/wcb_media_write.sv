@@ -86,12 +86,13 @@ module wcb_media_write
   assign seal_record = {held_crc, held_seq, media_wr_addr};
 
   // Beat register holds the line, then its seal record. The gate opens for every cycle of a data
-  // beat, and media_wr_ready selects between the record and the held beat in the register's own
-  // input. With media_wr_ready in the gate's enable, the port missed the gate's setup after
-  // layout (55.2 ps at SS), since the gate stands ahead of 600 registers in the clock tree.
+  // beat and for every cycle in which a line could be captured, and media_wr_ready and
+  // line_capture choose between loading and holding in the register's own input. With
+  // media_wr_ready in the gate's enable, the port missed the gate's setup after layout (55.2 ps
+  // at SS), since the gate stands ahead of 600 registers in the clock tree.
   wcb_clock_gate u_beat_gate (
     .clk      (clk),
-    .enable   (line_capture || data_beat),
+    .enable   (data_beat || (line_expected && (!media_wr_valid || media_wr_seal))),
     .test_mode(test_mode),
     .gated_clk(beat_clk)
   );
@@ -102,7 +103,7 @@ module wcb_media_write
         media_wr_data <= {{(LINE_BITS - RECORD_BITS){1'b0}}, seal_record};
         media_wr_be <= '0;
       end
-    end else begin
+    end else if (line_capture) begin
       media_wr_data <= line_data;
       media_wr_be <= line_be;
       media_wr_addr <= line_address(line_bank, line_tag, entry_set);

@@ -201,6 +201,8 @@ module wcb_tb;
   int count_dropped = 0;
   int data_beats = 0;
   int first_seals = 0;
+  int held_data_beats = 0;
+  int held_seal_beats = 0;
 
   // port history
   int     reset_cycles = 0;
@@ -337,6 +339,14 @@ module wcb_tb;
       next = host_queue.pop_front();
       host_valid = 1'b1;
       {host_addr, host_be} = next;
+      host_data = random_line();
+    end
+
+    // Drive fresh random values on an idle port in every cycle, so that a register which samples
+    // the host's lines outside a transfer stores something other than the last write.
+    if (!host_valid) begin
+      host_addr = ADDR_BITS'({random_word(), random_word()});
+      host_be = LINE_BYTES'({random_word(), random_word()});
       host_data = random_line();
     end
   end
@@ -521,6 +531,15 @@ module wcb_tb;
     if (beat_held && !(media_wr_valid && media_wr_seal == held_seal && media_wr_addr == held_address
                        && media_wr_be == held_enable && media_wr_data == held_data)) begin
       fail($sformatf("media beat for 0x%09h changed or withdrawn before media_wr_ready", held_address));
+    end
+
+    // count beats that meet back-pressure
+    if (media_wr_valid && !media_wr_ready && !beat_held) begin
+      if (media_wr_seal) begin
+        held_seal_beats++;
+      end else begin
+        held_data_beats++;
+      end
     end
     beat_held = media_wr_valid && !media_wr_ready;
     held_seal = media_wr_seal;
@@ -851,11 +870,13 @@ module wcb_tb;
     reg_write(REG_CONTROL, 32'(1) << CONTROL_FLUSH);
   endtask
 
-  // seal every open line and wait until every write is acknowledged
+  // seal every open line, then wait for every acknowledgment and the end of the walk
   task automatic drain_all(input int limit);
-    longint start;
-    longint last_change;
-    int     last_pending;
+    longint      start;
+    longint      last_change;
+    int          last_pending;
+    logic [31:0] status;
+    bit          walking;
     wait_host_idle(limit);
     flush();
     start = cycle;
@@ -876,6 +897,19 @@ module wcb_tb;
         return;
       end
     end
+
+    // Wait for FLUSH_BUSY to clear, because the walk can outlast the last acknowledgment and would
+    // seal lines that the next step opens. The first read comes 16 cycles after the flush so that it
+    // sees a walk started by it.
+    do begin
+      wait_cycles(16);
+      reg_read(REG_STATUS, status);
+      walking = status[STATUS_FLUSH_BUSY];
+      if (walking && cycle - start > limit) begin
+        fail($sformatf("sweep walk still running (STATUS 0x%08h) %0d cycles after the flush", status, limit));
+        return;
+      end
+    end while (walking);
   endtask
 
   task automatic expect_counters();
@@ -1624,14 +1658,24 @@ module wcb_tb;
 
   task automatic test_stalls();
     int beats;
+    int held_data;
+    int held_seal;
 
     // random ready
     note("stalls: 150 lines with gaps between host writes, media_wr_ready random at 50%");
     u_media.set_ready(READY_RANDOM, 50);
+    held_data = held_data_beats;
+    held_seal = held_seal_beats;
     host_gap_percent = 30;
     send_random_lines(150, 4'hF);
     drain_all(10000);
     host_gap_percent = 0;
+    held_data = held_data_beats - held_data;
+    held_seal = held_seal_beats - held_seal;
+    note($sformatf("stalls: %0d data beats and %0d seal beats held by media_wr_ready", held_data, held_seal));
+    if (held_data == 0 || held_seal == 0) begin
+      fail("random media_wr_ready held no data beat or no seal beat");
+    end
 
     // long stalls
     note("stalls: 150 lines, media_wr_ready low for long stretches");

@@ -4,7 +4,7 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {

@@ -59,9 +59,10 @@ if {$::env(LEVEL) eq "wcb_top"} {
   }
 }
 
-# Build the register tree on M5, whose resistance is well under the platform's clock wire estimate.
-# The tree gets no non-default rule, because repair after it can stop on one (ODB-0445).
-set_wire_rc -clock -layer M5
+# Build the register tree with the clock wires estimated on the level's layer (M5 in the bank, M6
+# at the top), whose resistance is well under the platform's clock wire estimate. The tree gets no
+# non-default rule, because repair after it can stop on one (ODB-0445).
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
   -apply_ndr none
 
@@ -78,7 +79,7 @@ report_cts
 # register latency
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/flow_constraints.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 estimate_parasitics -placement
 
 # Delay the top's early leaves, then move its bank taps to the tree's point of the banks' latency
@@ -102,6 +103,10 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # 14 x 20 um patch of the pin edge where most of the detailed route's violations stayed.
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+
+# Mend the endpoints that the repair left
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
+mend_hold 5
 
 # Legalize
 detailed_placement

@@ -41,3 +41,48 @@ proc count_violations {report_file} {
   close $report
   return $count
 }
+
+# Delay cells in front of the endpoints that hold repair left. The resizer buffers a net at its
+# driver, and where the driver also feeds a setup-critical path it stops (RSZ-0064): at the top, a
+# host address bit feeds both the bank hash and a late host data register, which missed hold by
+# 46.7 ps after the tree stage's repair. Each endpoint still short gets delay cells on its own pin,
+# while its setup slack allows.
+proc mend_hold {margin} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set mended 0
+  set cells 0
+
+  # Take the endpoints first, since the timer's path ends do not survive a netlist change
+  set endpoints {}
+  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {![$pin is_top_level_port]} {
+      lappend endpoints [list [get_full_name $pin] [sta::time_sta_ui [$end slack]]]
+    }
+  }
+
+  foreach endpoint $endpoints {
+    lassign $endpoint name slack
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getLocation] x y
+    set location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+    for {set count 0} {$count < 8} {incr count} {
+      set hold [get_property [get_pins $name] slack_min]
+      set setup [get_property [get_pins $name] slack_max]
+      if {$hold >= $margin || $setup < 40.0} {
+        break
+      }
+      insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $name]]] -load_pins [get_pins $name] \
+        -buffer_cell HB4xp67_ASAP7_75t_R -location $location -buffer_name hold_mend_$cells \
+        -net_name hold_mend_net_$cells
+      incr cells
+    }
+    if {$count > 0} {
+      incr mended
+      puts [format "hold mend: %s from %.1f ps with %d delay cells, now %.1f ps (setup %.1f ps)" $name \
+        $slack $count [get_property [get_pins $name] slack_min] \
+        [get_property [get_pins $name] slack_max]]
+    }
+  }
+  puts "hold mend: $mended endpoints, $cells delay cells"
+}

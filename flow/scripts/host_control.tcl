@@ -6,8 +6,8 @@
 # wire from the hash to the counters cost about 230 ps of buffers (run W10: setup -124.5 ps at
 # u_host_if.credits[6]). Their paths to the banks start and end at registers (credit_return,
 # ing_valid), so the cells that decide them are kept in a region over the south strip, beside the
-# pins that feed them: the credit, ready and credit-return registers and the logic of their fan-in
-# cone up to registers and ports.
+# pins that feed them: the credit, ready, bank-valid and credit-return registers and the logic of
+# their fan-in cone up to registers and ports.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -24,8 +24,9 @@ foreach name [concat host_valid host_ready [lmap bit [lsort [get_ports host_addr
 }
 set xs [lsort -integer $xs]
 
-# The region: the pins' span and 10 um either side, from the core's south edge to 2 um below the
-# lowest bank
+# The region: the pins' span and 10 um either side, from 5 um above the core's south edge to 2 um
+# below the lowest bank. The detailed placer keeps every other cell out of a region, and the rows
+# below it hold the pins' own port buffers.
 set margin [expr {10 * $dbu}]
 set core [$block getCoreArea]
 set lowest_bank {}
@@ -42,13 +43,14 @@ if {$lowest_bank eq ""} {
 }
 set x0 [expr {[lindex $xs 0] - $margin}]
 set x1 [expr {[lindex $xs end] + $margin}]
-set y0 [$core yMin]
+set y0 [expr {[$core yMin] + 5 * $dbu}]
 set y1 [expr {$lowest_bank - 2 * $dbu}]
 
 # The registers, by name, and the logic between them and the host pins
-set registers [get_cells {u_host_if.credits* u_host_if.host_ready* u_host_if.credit_return*}]
-if {[llength $registers] != 17} {
-  error "host control: found [llength $registers] registers, where 12 credit bits, host_ready and 4 credit returns are expected"
+set registers [get_cells {u_host_if.credits* u_host_if.host_ready* u_host_if.credit_return* u_host_if.ing_valid*
+  u_host_if.count_write*}]
+if {[llength $registers] != 22} {
+  error "host control: found [llength $registers] registers, where 12 credit bits, host_ready, 4 credit returns, 4 bank valids and the write count are expected"
 }
 set d_pins [get_pins -of_objects $registers -filter "direction == input"]
 set members {}

@@ -42,14 +42,16 @@ commit e4c8623.
 The RTL was frozen at commit e4c8623, the last change that the bench's retire
 goal called for (a drain read now passes a same-bank release in the top's
 request FIFO). A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit message. One has been made since: commit
-0f1bb97 takes the enables of the top's host data and media beat clock gates
-off the ports, because W10's timing report showed both gates' setup missed
-(85.7 ps and 55.2 ps at SS) by a port budget that leaves no room for the wire
-to a gate ahead of 600 registers. The bench passes all 16 items on that RTL
-with the same figures, and coverage passes (run B1 in the runs record; the
-gate-level simulation of that run read netlists of the earlier RTL, and the
-release run simulates the new ones).
+failing test, named in its commit message. One change has been made since, in
+two steps: commits 0f1bb97 and the release commit take the enables of the
+top's host data and media beat clock gates off the ports, because W10's timing
+report showed both gates' setup missed (85.7 ps and 55.2 ps at SS) by a port
+budget that leaves no room for the wire to a gate ahead of 600 registers. The
+design review of the change (D5) found that the first step still left
+``media_wr_ready`` in the media beat gate's enable through the line capture. The bench passes all 16 items on that RTL,
+now with random values on the idle host port (runs B1 and B2 in the runs
+record; the gate-level simulation of B1 read netlists of the earlier RTL, and
+the release run simulates the new ones).
 
 ## Targets and results
 
@@ -176,8 +178,10 @@ Murphi models and the reference model), `make checks` and `make
 checks-selftest` (the own checks and their runs on broken inputs). `make
 signoff` builds each level to GDS and its views, runs `signoff run` on the
 bank and then the top, and runs the own checks with flat timing on the
-extracted layouts and their self-tests. It runs outside CI and takes several
-hours. `THREADS` (default 4) sets the threads of each OpenROAD session.
+extracted layouts and their self-tests. A level counts as signed off only if
+its run ends in SIGNOFF PASS. With `SIGNOFF_FLAGS=--release` the level runs are
+release runs, and `make release` runs the release bars on finished levels. It
+runs outside CI and takes several hours. `THREADS` (default 4) sets the threads of each OpenROAD session.
 
 Tools: the machine's `signoff` command is the project's sign-off and only
 SIGNOFF PASS counts as signed off. The flow uses Yosys with read_slang,
