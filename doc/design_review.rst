@@ -298,3 +298,11 @@ equivalence through it, and found no fault there beyond the rows below.
      - The specification gives the 160-register cap and names the gates
        that keep port terms.
      - documentation
+   * - **D10** With the beat gate mended, the media write's side-data gate
+       was next: its enable ``line_free && line_expected`` reads
+       ``media_wr_ready``, and it missed setup by 60.1 ps after global route
+       (T26). This row was found in T26's report, after the review.
+     - high
+     - The side-data gate opens whenever a line could be captured, and
+       ``line_free`` chooses load or hold in the registers' input.
+     - bench (all 16 items pass); the next whole run of the top

@@ -836,8 +836,9 @@ to keep every register near it:
   behind ``ing_valid``). The media beat gate opens for every cycle of a data
   beat and every cycle in which a line could be captured, and
   ``media_wr_ready`` and the capture choose between loading and holding in the
-  registers' own input. The smaller side-data gate of the media write and the
-  readback input gate still take port terms in their enables.
+  registers' own input, and the media write's side-data gate is built the
+  same way. The readback input gate still takes ``media_rd_valid`` in its
+  enable.
 - A leaf net whose registers are early at both corners gets delay buffers
   ahead of its driver, until it is within about 20 ps of the mean.
 - The tree stage estimates the top's clock wires with M6's resistance and

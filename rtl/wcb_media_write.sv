@@ -110,19 +110,22 @@ module wcb_media_write
     end
   end
 
-  // CRC, count, entry and sequence of the line in the register
+  // CRC, count, entry and sequence of the line in the register. As for the beat register,
+  // media_wr_ready reaches them through line_free in their input, not in the gate's enable.
   wcb_clock_gate u_side_gate (
     .clk      (clk),
-    .enable   (line_free && line_expected),
+    .enable   (line_expected && (!media_wr_valid || media_wr_seal)),
     .test_mode(test_mode),
     .gated_clk(side_clk)
   );
 
   always_ff @(posedge side_clk) begin
-    held_crc <= line_crc;
-    held_count <= line_count;
-    held_entry <= line_entry;
-    held_seq <= entry_seq;
+    if (line_free) begin
+      held_crc <= line_crc;
+      held_count <= line_count;
+      held_entry <= line_entry;
+      held_seq <= entry_seq;
+    end
   end
 
   // fill the verify entry a cycle after the capture, while the data beat is still held
