@@ -333,22 +333,20 @@ bit of BIST_FAIL.
 Open items
 ==========
 
-The block is not signed off. The bank is: rebuilt from an empty build folder,
-its whole run ends in SIGNOFF PASS (run W9 of ``runs/runs.rst``). The top's
-whole run (W10) passes routing, DRC, LVS, power and the netlist checks, and
-the following items are open, each listed in ``signoff/pending``.
+The block is not signed off. The bank is: rebuilt from an empty build folder
+by the release run REL1 of ``runs/runs.rst``, its release run ends in SIGNOFF
+PASS. The top's last whole run (W10) passes routing, DRC, LVS, power and the
+netlist checks, and the following items are open, each listed in
+``signoff/pending``. Trials of single stages since W10 have changed several
+of them, and the runs record gives their figures.
 
-* Setup misses by 124.5 ps at SS on the host address paths into the credit
-  counters, whose logic from the port takes 528 ps against the 355 ps
-  outside budget.
-* Hold misses by 38.0 ps at SS and 24.8 ps at FF, and 23 pins exceed the
-  320 ps slew limit (up to 418 ps). The top's timing ECO, which repairs
-  both, has not yet run to its end, so the top was filled from its route
-  ECO's database.
-* The port registers spread 65.8 ps from their mean at SS and 49.9 ps at
-  TT, against 44.4 ps. The budgets in the timing tables above count from
-  that mean, so a port register that is late takes the difference from your
-  side of the path.
-* The registers of banks 0 and 1 stand up to 28 ps late against the top's
-  register mean at FF.
+* Setup misses by 124.5 ps at SS in W10. The host address paths into the
+  credit counters no longer miss at the tree stage; the worst paths there run
+  from ``media_wr_ready`` into the media write data registers.
+* Hold misses by 38.0 ps at SS and 24.8 ps at FF in W10, and 23 pins exceed
+  the 320 ps slew limit. The top's timing ECO, which repairs both on the
+  extracted wires, has run in a trial but not under a whole run.
+* The port registers spread 65.8 ps from their mean at SS in W10, against
+  44.4 ps. The budgets in the timing tables above count from that mean, so a
+  port register that is late takes the difference from your side of the path.
 * Every timing figure rests on typical-only SRAM views, derated by 10%.

@@ -200,8 +200,10 @@ build/%/eco.odb: build/%/routed.odb $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/
 	  $(openroad_tcl) -log build/$*/logs/eco_route.log $(PNR_SCRIPTS)/eco_route.tcl
 
 # Timing ECO on the extracted wires: slew, capacitance and hold everywhere, with new buffers only,
-# and setup where a level asks for it, then a whole route of the repaired level. The bank's first clean route missed the slew limit on one
-# select net (59 pins, up to 381 ps against 320) and hold at FF by 1.5 ps at two SRAM data pins.
+# and setup where a level asks for it, then a whole route of the repaired level, and at the top the
+# latency of its registers on the new route's wires at SS and FF. The bank's first clean route
+# missed the slew limit on one select net (59 pins, up to 381 ps against 320) and hold at FF by
+# 1.5 ps at two SRAM data pins.
 wcb_bank_ECO_SETUP := 1
 wcb_top_ECO_SETUP := 0
 # The whole route after the repair took 5 ps of hold margin down to 0.4 ps at FF on the bank
@@ -211,6 +213,13 @@ build/%/timing_eco.odb: build/%/eco.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(PNR
 	$(call pnr_env,$*) INPUT=$< SDC=flow/sdc/$*_func.sdc OUTPUT=$@ DRC_REPORT=build/$*/reports/timing_eco_drc.rpt \
 	  ECO_SETUP=$($*_ECO_SETUP) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_ITERATIONS=$($*_ROUTE_ITERATIONS) \
 	  $(openroad_tcl) -log build/$*/logs/timing_eco.log $(PNR_SCRIPTS)/timing_eco.tcl
+	$(if $(filter wcb_top,$*),for corner in SS FF; do \
+	  $(call pnr_env,$*,$$corner) INPUT=$@ SDC=flow/sdc/$*_func.sdc REPORT=build/$*/reports/clock_routed_$$corner.rpt \
+	    SPEF=build/$*/timing_eco.spef BANK_LIB=build/wcb_bank/views/wcb_bank_$$corner.lib \
+	    $(openroad_tcl) -log build/$*/logs/clock_routed_$$corner.log $(PNR_SCRIPTS)/clock_report.tcl || { rm -f $@; exit 1; }; \
+	done)
+
+build/wcb_top/timing_eco.odb: $(PNR_SCRIPTS)/clock_report.tcl
 
 # Threshold-voltage ECO of the last setup misses: the cells of each path within the level's margin
 # move to a faster flavour of the same layout, which changes no wire. The bank's second timing ECO

@@ -29,6 +29,7 @@ module wcb_drain_merge
 
   // north merge point, held in the media output register
   input  logic                                 line_free,
+  output logic                                 line_offered,
   output logic                                 line_capture,
   output logic [LINE_BITS-1:0]                 line_data,
   output logic [LINE_BYTES-1:0]                line_be,
@@ -80,11 +81,13 @@ module wcb_drain_merge
   // north merge point in global drain order
   always_comb begin
     if (global_bank[1]) begin
-      line_capture = line_free && global_valid && south_full;
+      line_offered = global_valid && south_full;
     end else begin
-      line_capture = line_free && global_valid && offered[global_bank];
+      line_offered = global_valid && offered[global_bank];
     end
   end
+
+  assign line_capture = line_free && line_offered;
 
   assign global_pop = line_capture;
 

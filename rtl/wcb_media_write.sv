@@ -12,6 +12,7 @@ module wcb_media_write
 
   // line selected at the north merge point
   input  logic                  line_expected,
+  input  logic                  line_offered,
   input  logic                  line_capture,
   input  logic [LINE_BITS-1:0]  line_data,
   input  logic [LINE_BYTES-1:0] line_be,
@@ -55,6 +56,9 @@ module wcb_media_write
   logic [INDEX_BITS-1:0]  held_entry;
   logic [SEQ_BITS-1:0]    held_seq;
   logic [RECORD_BITS-1:0] seal_record;
+  logic                   beat_open;
+  logic                   capture_ready;
+  logic                   capture_waiting;
 
   // the output register is the north merge point and takes a line as the seal beat leaves
   assign data_beat = media_wr_valid && !media_wr_seal;
@@ -86,24 +90,33 @@ module wcb_media_write
   assign seal_record = {held_crc, held_seq, media_wr_addr};
 
   // Beat register holds the line, then its seal record. The gate opens for every cycle of a data
-  // beat and for every cycle in which a line could be captured, and media_wr_ready and
-  // line_capture choose between loading and holding in the register's own input. With
-  // media_wr_ready in the gate's enable, the port missed the gate's setup after layout (55.2 ps
-  // at SS), since the gate stands ahead of 600 registers in the clock tree.
+  // beat and for every cycle in which a line could be captured. The register's input is chosen
+  // first for each value of media_wr_ready, and media_wr_ready picks between the two last, since
+  // its input budget leaves only the fan-out to 600 registers: with media_wr_ready in the gate's
+  // enable the port missed the gate's setup by 55.2 ps (run W10), and through line_capture ahead
+  // of the muxes by 78.5 ps (run REL1).
+  assign beat_open = data_beat || (line_expected && (!media_wr_valid || media_wr_seal));
+  assign capture_ready = line_offered && (!media_wr_valid || media_wr_seal);
+  assign capture_waiting = line_offered && !media_wr_valid;
+
   wcb_clock_gate u_beat_gate (
     .clk      (clk),
-    .enable   (data_beat || (line_expected && (!media_wr_valid || media_wr_seal))),
+    .enable   (beat_open),
     .test_mode(test_mode),
     .gated_clk(beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    if (data_beat) begin
-      if (media_wr_ready) begin
+    if (media_wr_ready) begin
+      if (data_beat) begin
         media_wr_data <= {{(LINE_BITS - RECORD_BITS){1'b0}}, seal_record};
         media_wr_be <= '0;
+      end else if (capture_ready) begin
+        media_wr_data <= line_data;
+        media_wr_be <= line_be;
+        media_wr_addr <= line_address(line_bank, line_tag, entry_set);
       end
-    end else if (line_capture) begin
+    end else if (!data_beat && capture_waiting) begin
       media_wr_data <= line_data;
       media_wr_be <= line_be;
       media_wr_addr <= line_address(line_bank, line_tag, entry_set);

@@ -168,6 +168,7 @@ module wcb_top
   logic                                  south_pop;
   logic                                  order_idle;
   logic                                  line_free;
+  logic                                  line_offered;
   logic                                  line_capture;
   logic [LINE_BITS-1:0]                  line_data;
   logic [LINE_BYTES-1:0]                 line_be;
@@ -631,6 +632,7 @@ module wcb_top
     .south_bank  (south_bank),
     .south_pop   (south_pop),
     .line_free   (line_free),
+    .line_offered(line_offered),
     .line_capture(line_capture),
     .line_data   (line_data),
     .line_be     (line_be),
@@ -651,6 +653,7 @@ module wcb_top
     .early_rst_n   (core_rst_n),
     .test_mode     (test_mode),
     .line_expected (global_valid),
+    .line_offered  (line_offered),
     .line_capture  (line_capture),
     .line_data     (line_data),
     .line_be       (line_be),

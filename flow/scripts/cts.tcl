@@ -91,6 +91,47 @@ if {$::env(LEVEL) eq "wcb_top"} {
   estimate_parasitics -placement
 }
 
+# Give the registers whose data input shares a net with the top's host control a buffer of their
+# own. Hold repair buffers a net at its driver, and at the release run's tree stage it put 128 ps
+# of delay cell on host_addr[25] for a late host data register, ahead of the bank hash (setup
+# -78.7 ps).
+set host_control [$block findGroup host_control]
+if {$host_control ne "NULL"} {
+  set split 0
+  set nets {}
+  foreach inst [$host_control getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set unit [$block getDbUnitsPerMicron]
+  dict for {name net} $nets {
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [$inst getGroup] eq "NULL" && [[$inst getMaster] isSequential]} {
+        lappend loads [get_pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $loads]} {
+      set location [list [expr {$sum_x / [llength $loads] / $unit}] [expr {$sum_y / [llength $loads] / $unit}]]
+      insert_buffer -net [string map {\\ {}} $name] -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L \
+        -location $location -buffer_name host_split_$split -net_name host_split_net_$split
+      incr split
+    }
+  }
+  puts "cts: $split host control nets give their other registers a buffer of their own"
+  estimate_parasitics -placement
+}
+
 # Repair setup, then hold at both corners. Most input ports and SRAM inputs miss hold at FF
 # before repair (5% OCV on a 200 ps tree, and 55 ps of derated SRAM hold). That takes about 8,000
 # buffers, near the resizer's default ceiling of 20% of the cells, so the ceiling is raised. The

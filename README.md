@@ -10,32 +10,31 @@ with 25 SRAM macros, memory BIST and full scan.
 
 ![Routed and filled top level (run T21): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status: the bank is signed off; the top is not.** Both levels are synthesized at full size, placed,
-given clock trees, routed without a violation, filled and streamed to GDS,
-with hand-off views that are read back in their stage (runs in [runs/runs.rst](runs/runs.rst)).
+**Status: the bank is signed off; the top is not, and release 1.0 has not been made.** Both
+levels are synthesized at full size, placed, given clock trees, routed without a violation,
+filled and streamed to GDS, with hand-off views that are read back in their stage (runs in
+[runs/runs.rst](runs/runs.rst)).
 
-- **Bank.** Rebuilt from an empty build folder by `make signoff-wcb_bank` at commit 0eb5d0a, its
-  whole run ends in SIGNOFF PASS (run W9): setup met by 5.5 ps at SS, hold by 4.5 ps at FF,
-  0.82% static IR drop, no DRC, LVS or route violation.
-- **Top.** Its clock is now built as a structure (clock gates cloned among their registers, early
-  leaves delayed, each bank on a tap measured at SS and FF), its scan and test wires run along
-  the strips with repeaters, its grid has a strap of each rail beside every bank's centre line,
-  and the bank abstract covers the whole outline. Routed from that (run T21) and read by the
-  whole run W10, it passes routing, DRC, LVS (the short of W5 is gone), power, equivalence,
-  gate-level simulation, structure and the constraint checks. It misses setup by 124.5 ps at SS
-  on the host address paths into the credit counters (25 endpoints, W5: 196.6 ps and 235),
-  hold by 38.0 ps at SS and 24.8 ps at FF (the timing ECO, which repairs hold, stopped on an
-  error and was not run), the port skew at SS (65.8 ps against 44.4 ps, W5: 79.3 ps) and TT,
-  and the slew limit at 23 pins (up to 418 ps). The grid, IR and crossing checks of W10
-  could not count 389 test wire repeaters whose supply pins were left on no net and found 64
-  scan inputs without a crossing entry; with both mended, the partial run W10b passes the grid,
-  crossing, power and LVS checks. Each miss stands in [signoff/pending](signoff/pending) with its
-  figure and cause.
+- **Bank.** The release run REL1 (`make -j2 signoff THREADS=7 SIGNOFF_FLAGS=--release` in a clean
+  checkout of commit d46fba4 with an empty build folder) built the bank in 93 minutes, and its
+  release run ends in SIGNOFF PASS with the release bars: setup met by 8.3 ps at SS, hold by
+  5.9 ps at FF, 0.83% static IR drop, no DRC, LVS or route violation, nothing pending.
+- **Top.** Not signed off. Its last whole run is W10 (layout of T21): setup -124.5 ps at SS on
+  the host address paths into the credit counters, hold -38.0 ps at SS, port skew 65.8 ps
+  against 44.4 ps, 23 pins over the slew limit. Since then the credit control sits in a region
+  beside the host pins, the two large clock gates take no enable from a port, the tree stage
+  estimates clock wires on the layer that the routed clock follows (port registers off the
+  window after routing: 567 in T21, 40 in T26), and hold repair leaves no endpoint short at the
+  tree stage. A leaf balance on the routed wires narrowed the port registers' spread further
+  but broke hold, and was taken back (T27). The top
+  part of REL1 had not reached its whole run when this was written; its stages so far are in the
+  runs record. Each open item stands in [signoff/pending](signoff/pending) with its figure and
+  cause.
 
-Layout figures come from the runs that the table names: the bank's from W9 (flow of commit
-0eb5d0a), the top's from T21 (flow of commit 2ca28d7 through the route ECO) and W10 (constraints
-and configuration of commit 5659230). Bench, coverage and mutant figures come from the RTL of
-commit e4c8623.
+Layout figures come from the runs that the table names: the bank's from REL1 (commit d46fba4), the
+top's from T21 (flow of commit 2ca28d7 through the route ECO) and W10 (constraints and
+configuration of commit 5659230), and the later top trials from the commits that their rows
+name. Bench, coverage and mutant figures come from the RTL of commit 4f41efc.
 
 ## RTL freeze
 
@@ -57,28 +56,28 @@ the release run simulates the new ones).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +5.5 ps setup at SS, +4.5 ps hold at FF; top setup -124.5 ps at SS, hold -38.0 ps at SS and -24.8 ps at FF (**open**) | runs W9, W10 |
-| Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -54.3 ps on the host credit path after the placement repair (**open**) | runs R10, T21 |
-| Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, runs W9, W10 |
-| RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, runs W9, W10 |
+| Core clock, func and bist | 888.9 ps | bank +8.3 ps setup at SS, +5.9 ps hold at FF; top setup -124.5 ps at SS, hold -38.0 ps at SS and -24.8 ps at FF (**open**) | runs REL1, W10 |
+| Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path, now inside its region | runs R10, T25 |
+| Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, runs REL1, W10 |
+| RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, runs REL1, W10 |
 | Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 | bench `test=workload` |
 | Readback port to acknowledgment | at most 5 cycles | 5 | bench, top RTL |
 | Drain read to media data beat | at most 6 cycles | 3 to 4 | bench, top RTL |
 | BIST on all 25 macros | under 30,000 cycles, flags a forced bit | 10,243 cycles, flags bank 2 data SRAM 1 only | bench `test=bist`, `test=bist_fault` |
 | Scan chains | at most 700 flops, one level and clock each | bank 16 chains of 511 or 512, top 15 of 464 or 465 on `clk_core` and 1 of 109 on `clk_fab` | [chain maps](doc/) |
 | Bank starting utilization | 53% | 52.9% | `make check-floorplan-wcb_bank` |
-| Outline at RTL freeze | bank at most 26,670 um2, top at most 174,105 um2 | 26,669 um2 and 174,102 um2 | runs W9, W10 |
+| Outline at RTL freeze | bank at most 26,670 um2, top at most 174,105 um2 | 26,669 um2 and 174,102 um2 | runs REL1, W10 |
 | Channels between banks | at most 12 um | 10.08 um | `make floorplan-wcb_top`, run P9 |
 | Keep-out 30 x 30 um, 5 um halo, M1 to M7 | clear | clear at placement | `make check-floorplan-wcb_top` |
-| Routing layers | bank M1 to M6, top M1 to M7 | routed on those layers | runs W9, T21 |
-| Detailed route violations | none | 0 at both levels; the bank after its ECO stages, the top at its 20th iteration | runs W9, T21, W10 |
-| GDS and hand-off views | both levels | GDS of both filled levels; SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists, both abstracts, each read back in its stage; the pin order of both levels in `doc/` | runs W9, W10 |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.82%; top 0.906% on VDD and 0.929% on VSS with the new grid on W5's layout; W10 could not count the test wire repeaters' current (see W10b) | runs W9, I1, W10 |
-| Power at sign-off's corner | reported | bank 47.7 mW; top 215.4 mW with the four banks | runs W9, W10 |
-| SLVT share | at most 35% | bank 19 SLVT cells from its threshold-voltage ECO; see the own checks | runs W9, C3 |
-| Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,872 placed | `make synth`, run W9 |
-| Cells, top (planned 17,000) | estimate | 28,565 synthesized, 49,412 in the final netlist | `make synth`, run W10 |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS; top: not signed off | runs W9, W10 |
+| Routing layers | bank M1 to M6, top M1 to M7 | routed on those layers | runs REL1, T21 |
+| Detailed route violations | none | 0 at both levels; the bank after its ECO stages, the top at its 20th iteration | runs REL1, T21, W10 |
+| GDS and hand-off views | both levels | GDS of both filled levels; SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists, both abstracts, each read back in its stage; the pin order of both levels in `doc/` | runs REL1, W10 |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.83% on VDD, 0.60% on VSS; top 0.906% on VDD and 0.929% on VSS with the new grid on W5's layout; W10 could not count the test wire repeaters' current (see W10b) | runs REL1, I1, W10 |
+| Power at sign-off's corner | reported | bank 48.2 mW; top 215.4 mW with the four banks | runs REL1, W10 |
+| SLVT share | at most 35% | 1.2% of the cells, on W9's bank and W10's top | run C3 |
+| Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,939 placed | `make synth`, run REL1 |
+| Cells, top (planned 17,000) | estimate | 29,347 synthesized at d46fba4 (28,565 before the gate enable change); 49,412 in W10's final netlist | `make synth`, runs REL1, W10 |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars; top: not signed off | runs REL1, W10 |
 
 The planned cell counts do not hold. The bank holds about 8,200 flops, 4,268 of
 them in its six-line input queue, and the top about 7,200 at eight verify
@@ -94,46 +93,47 @@ from 40,130 to 39,758 with its logic proved unchanged.
 Closed: the specification with its derived sizes and budgets, the interface,
 the design review tables, both protocol models (pass, and every design rule
 switched off gives a counterexample), the Python reference model, the full
-RTL and its freeze, the twelve-run bench (all pass) with the retire goal met,
-the mutants of both levels, coverage in CI, constraints by mode for both
-levels, and the own checks listed below with their self-tests. The bank is
-rebuilt by `make signoff-wcb_bank` from an empty build folder and signed off
-(run W9). At the top, the LVS short of W5 is gone with a bank abstract whose
-obstructions cover its whole outline, the top's levels check reads the
-signed-off bank's report, and the top's views (Liberty at three corners, SPEF,
-SDC, netlist and its own abstract) are built and read back.
+RTL, the twelve-run bench (all pass, with random values on the idle host
+port) with the retire goal met, the mutants of both levels, coverage in CI,
+constraints by mode for both levels, and the own checks listed below with
+their self-tests. The bank is rebuilt from an empty build folder by the
+release run REL1 and signed off with the release bars. At the top, the LVS
+short of W5 is gone with a bank abstract whose obstructions cover its whole
+outline, the top's levels check reads the signed-off bank's report, and the
+top's views (Liberty at three corners, SPEF, SDC, netlist and its own
+abstract) are built and read back.
 
 Open, each with a row in [signoff/pending](signoff/pending) where the
-sign-off command measures it:
+sign-off command measures it. The top's last whole run is W10; the runs
+named below are trials of single stages since.
 
-- The top's setup on the host address paths into the credit counters
-  (-124.5 ps at SS, 25 endpoints, run W10). The path holds 528 ps of logic
-  from the port through the bank hash and the credit select against a 355 ps
-  outside budget, and its capture registers sit 46 ps ahead of the register
-  mean.
-- The top's hold (-38.0 ps at SS, -24.8 ps at FF) and slew (23 pins up to
-  418 ps): the top's timing ECO, which repairs both, stopped on a repeater
-  kept from repair (RSZ-3006) and, in a trial, on resized cells in
-  legalization (DPL-0033). Both are mended in the flow, and the ECO has not
-  yet run to its end on the top.
-- The top's port skew (65.8 ps at SS against 44.4 ps, W5: 79.3 ps). The
-  structured tree of T21 left no port register outside the window before
-  repair, but the repair and legalization after the bank taps moved the
-  media write and host data leaves late.
-- The gating checks of the top's largest clock gates, whose enables come
-  from ports (design review D2): two changes to the gates' bands made them
-  worse and were taken back (runs T22, T23).
-- Bank 0 and 1 registers stand up to 28 ps late against the top's register
-  mean at FF, beyond the 25 ps aim, because their long tap wires run
-  relatively slower at FF than the tree's cells (run T21).
-- Flat timing across the bank boundary (run X2): every pin group now meets
-  setup and hold in every mode (worst +46.1 ps setup, +4.5 ps hold), but the
-  top's side of four groups (merge, BIST and reset inputs, drain outputs)
-  uses more than its half of the period, which the check counts as a miss.
-  The other own checks pass on the final layouts (run C3).
-- The top's GDS and views are of T21 without its timing ECO; the release
-  run (`make signoff` from a clean checkout, then `--release`) has not been
-  made, so the design is not signed off.
+- The top's setup (-124.5 ps at SS in W10). The host address paths into the
+  credit counters are closed at the tree stage by the host control region
+  and by keeping hold repair off the hash nets (T25, T28). The worst paths
+  are now ``media_wr_ready`` into the media write data registers' input
+  muxes (-78.5 ps at the tree stage, T28). With the register inputs chosen
+  for each value of the port first, they read -65.5 ps (T29): the port's
+  budget leaves about 300 ps for the logic and the fan-out to 576 registers,
+  and synthesis still folds the port into the logic ahead of the fan-out.
+- The top's hold (-38.0 ps at SS, -24.8 ps at FF in W10) and slew (23 pins).
+  Hold repair now leaves no endpoint short at the tree stage (H1, T28). The
+  timing ECO, which repairs both on the extracted wires, has not been read by
+  a whole run since W10.
+- The top's port skew (65.8 ps at SS against 44.4 ps in W10). With the clock
+  wires estimated on M6 the routed tree keeps the tree stage's balance (40
+  port registers off the window in T26, 567 in T21). The 40 are late leaves
+  that the tree stage, which only delays early leaves, leaves behind; moving
+  them up the tree on the routed wires brought the farthest from +71.1 ps to
+  +47.1 ps, but the repair that followed broke hold (T27), so it is not in
+  the flow.
+- The top's IR drop on its current layout has not been measured; with the
+  new grid on W5's layout it read 0.906% on VDD and 0.929% on VSS (I1).
+- Flat timing across the bank boundary (run X2): every pin group meets setup
+  and hold in every mode, but the top's side of four groups uses more than
+  its half of the period, which the check counts as a miss.
+- Release 1.0: the release run REL1 built and signed off the bank, but its top
+  had not reached its whole run when the session's work was landed, and the
+  top's RTL and flow have changed since. The design is not signed off.
 
 Mutants that survive the bench (`make ci`, commit 5808598), with the reason
 where one is known: at the top, the BIST's down-element address order (the
