@@ -34,7 +34,7 @@ filled and streamed to GDS, with hand-off views that are read back in their stag
 Layout figures come from the runs that the table names: the bank's from REL1 (commit d46fba4), the
 top's from T21 (flow of commit 2ca28d7 through the route ECO) and W10 (constraints and
 configuration of commit 5659230), and the later top trials from the commits that their rows
-name. Bench, coverage and mutant figures come from the RTL of commit 4f41efc.
+name. Bench, coverage and mutant figures come from `make ci` on the RTL of commit 43dcd87.
 
 ## RTL freeze
 
@@ -42,15 +42,17 @@ The RTL was frozen at commit e4c8623, the last change that the bench's retire
 goal called for (a drain read now passes a same-bank release in the top's
 request FIFO). A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit message. One change has been made since, in
-two steps: commits 0f1bb97 and the release commit take the enables of the
-top's host data and media beat clock gates off the ports, because W10's timing
-report showed both gates' setup missed (85.7 ps and 55.2 ps at SS) by a port
-budget that leaves no room for the wire to a gate ahead of 600 registers. The
-design review of the change (D5) found that the first step still left
-``media_wr_ready`` in the media beat gate's enable through the line capture. The bench passes all 16 items on that RTL,
-now with random values on the idle host port (runs B1 and B2 in the runs
-record; the gate-level simulation of B1 read netlists of the earlier RTL, and
-the release run simulates the new ones).
+four steps, all at the top's media and host ports. W10's timing report showed
+the host data and media beat clock gates' setup missed (85.7 ps and 55.2 ps at
+SS) by port budgets that leave no room for the wire to a gate ahead of 600
+registers, so commit 0f1bb97 takes their enables off the ports. The design
+review of the change found ``media_wr_ready`` still in the beat gate's enable
+(D5, mended in d46fba4), T26's route found it next in the side-data gate's
+(D10, 4f41efc), and T28 found it ahead of the registers' input muxes, which
+43dcd87 restructures. The bench passes all 16 items at each step, now with
+random values on the idle host port (runs B1 and B2). The bank's gate-level
+simulation passed in REL1 at d46fba4; the top's has not been run on the new
+RTL.
 
 ## Targets and results
 
@@ -135,7 +137,7 @@ named below are trials of single stages since.
   had not reached its whole run when the session's work was landed, and the
   top's RTL and flow have changed since. The design is not signed off.
 
-Mutants that survive the bench (`make ci`, commit 5808598), with the reason
+Mutants that survive the bench (`make ci`, commit 43dcd87), with the reason
 where one is known: at the top, the BIST's down-element address order (the
 SRAM models force a bit on every read, which the up elements already find),
 the drain queue's empty flag stuck at 1 (every entry also keeps a SEALED way,
