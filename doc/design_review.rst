@@ -296,7 +296,8 @@ equivalence through it, and found no fault there beyond the rows below.
        media side-data and readback input gates still take port terms.
      - low
      - The specification gives the 160-register cap and names the gates
-       that keep port terms.
+       that keep port terms. The readback input gate has since been taken
+       off its port as well (rows D11 and D12).
      - documentation
    * - **D10** With the beat gate mended, the media write's side-data gate
        was next: its enable ``line_free && line_expected`` reads
@@ -306,3 +307,43 @@ equivalence through it, and found no fault there beyond the rows below.
      - The side-data gate opens whenever a line could be captured, and
        ``line_free`` chooses load or hold in the registers' input.
      - bench (all 16 items pass); the next whole run of the top
+
+Review of the readback input gate and the media write load select
+=================================================================
+
+The change that opens the readback input gate on ``media_rd_ready`` alone and
+rewrites the media beat registers' load conditions around kept nets was
+reviewed by an engineer who had no part in it, with the requirements, the
+architecture and the interface specification. A Yosys equivalence proof of
+the media write module against its previous RTL (916 cells proven, none
+unproven) and side-by-side simulations of the old and new readback check with
+held, unknown and random idle pins (12 runs of 20,000 cycles, and a
+gate-level netlist of the new module) found no functional fault. Each of these
+checks failed once on a deliberately broken copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 31 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - **D11** The bench holds ``media_rd_seq``, ``media_rd_addr`` and
+       ``media_rd_data`` while ``media_rd_valid`` is low, so the input
+       registers only reload the last readback and the bench cannot tell the
+       new readback gate from the old. With the compare stage made to read
+       ``input_addr`` instead of ``match_addr``, the old bench fails only
+       ``conflict``, at cycle 21,959.
+     - low
+     - The media model draws new random values in every idle cycle, and in
+       one idle cycle in four repeats the sequence and address of a waiting
+       readback.
+     - bench (all 16 items pass). The same broken copy now fails every run,
+       ``workload`` at cycle 294.
+   * - **D12** The specification still said that the readback input gate
+       takes ``media_rd_valid`` in its enable.
+     - low
+     - The specification names the readback input gate with the other
+       port-free gates.
+     - documentation

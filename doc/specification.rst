@@ -827,18 +827,22 @@ to keep every register near it:
   among its own registers. The drain merge, host data, media beat and
   readback input gates each clock about 600 registers, and their long
   subtrees once made the tree builder delay every other register by 370 ps.
-- The host data gate and the media beat gate, each ahead of about 600
-  registers, take no enable from a port. Such a gate sees the clock about
-  165 ps before its registers, which leaves a port's input budget no room for
-  the wire to it: with their enables from ports, the two gates missed their
-  setup by 85.7 ps and 55.2 ps (run W10). The host data gate therefore opens
-  in every cycle that ``host_ready`` is high (a bank reads the data only
-  behind ``ing_valid``). The media beat gate opens for every cycle of a data
-  beat and every cycle in which a line could be captured, and
-  ``media_wr_ready`` and the capture choose between loading and holding in the
-  registers' own input, and the media write's side-data gate is built the
-  same way. The readback input gate still takes ``media_rd_valid`` in its
-  enable.
+- The host data gate, the media beat gate and the readback input gate, each
+  ahead of about 600 registers, take no enable from a port. Such a gate sees
+  the clock about 165 ps before its registers, which leaves a port's input
+  budget no room for the wire to it: with their enables from ports, the host
+  and media gates missed their setup by 85.7 ps and 55.2 ps (run W10), and
+  the readback gate by 84.5 ps at the tree stage (run T29). The host data
+  gate therefore opens in every cycle that ``host_ready`` is high (a bank
+  reads the data only behind ``ing_valid``), and the readback input gate in
+  every cycle that ``media_rd_ready`` is high (the match stage reads the data
+  only behind ``input_valid``). The media beat gate opens for every cycle of
+  a data beat and every cycle in which a line could be captured, and the
+  media write's side-data gate is built the same way. In the beat
+  registers, ``media_wr_ready`` selects between two load conditions formed
+  ahead of it in kept nets, so that synthesis cannot move the port deeper
+  into the logic (it placed the port four to five gates from the registers
+  otherwise, run T29).
 - A leaf net whose registers are early at both corners gets delay buffers
   ahead of its driver, until it is within about 20 ps of the mean.
 - The tree stage estimates the top's clock wires with M6's resistance and

@@ -57,8 +57,11 @@ module wcb_media_write
   logic [SEQ_BITS-1:0]    held_seq;
   logic [RECORD_BITS-1:0] seal_record;
   logic                   beat_open;
-  logic                   capture_ready;
-  logic                   capture_waiting;
+  (* keep *) logic        line_if_ready;
+  (* keep *) logic        line_if_waiting;
+  (* keep *) logic        beat_if_ready;
+  (* keep *) logic        line_load;
+  (* keep *) logic        beat_load;
 
   // the output register is the north merge point and takes a line as the seal beat leaves
   assign data_beat = media_wr_valid && !media_wr_seal;
@@ -90,14 +93,14 @@ module wcb_media_write
   assign seal_record = {held_crc, held_seq, media_wr_addr};
 
   // Beat register holds the line, then its seal record. The gate opens for every cycle of a data
-  // beat and for every cycle in which a line could be captured. The register's input is chosen
-  // first for each value of media_wr_ready, and media_wr_ready picks between the two last, since
-  // its input budget leaves only the fan-out to 600 registers: with media_wr_ready in the gate's
-  // enable the port missed the gate's setup by 55.2 ps (run W10), and through line_capture ahead
-  // of the muxes by 78.5 ps (run REL1).
+  // beat and for every cycle in which a line could be captured. The register's next value is
+  // formed first for each value of media_wr_ready, in kept nets, and media_wr_ready picks between
+  // the two in the last mux ahead of each register, since its input budget leaves only the fan-out
+  // to 600 registers: with media_wr_ready in the gate's enable the port missed the gate's setup by
+  // 55.2 ps (run W10), through line_capture ahead of the muxes by 78.5 ps (run T28), and with the
+  // choice written last but folded by synthesis into the logic ahead of it, five gates deep, by
+  // 65.5 ps (run T29).
   assign beat_open = data_beat || (line_expected && (!media_wr_valid || media_wr_seal));
-  assign capture_ready = line_offered && (!media_wr_valid || media_wr_seal);
-  assign capture_waiting = line_offered && !media_wr_valid;
 
   wcb_clock_gate u_beat_gate (
     .clk      (clk),
@@ -106,19 +109,28 @@ module wcb_media_write
     .gated_clk(beat_clk)
   );
 
+  // A line loads when the register is free, or holds a seal beat that leaves now; the seal
+  // record loads as a data beat leaves. Each load is formed first for either value of
+  // media_wr_ready in kept nets, and media_wr_ready then selects in one gate: synthesis takes
+  // every input to arrive at the clock edge, and without the kept nets it put the port ahead of
+  // the drain merge's line offer, four gates from the load.
+  assign line_if_ready = line_offered && !data_beat;
+  assign line_if_waiting = line_offered && !media_wr_valid;
+  assign beat_if_ready = data_beat || line_if_ready;
+  assign line_load = media_wr_ready ? line_if_ready : line_if_waiting;
+  assign beat_load = media_wr_ready ? beat_if_ready : line_if_waiting;
+
   always_ff @(posedge beat_clk) begin
-    if (media_wr_ready) begin
+    if (beat_load) begin
       if (data_beat) begin
         media_wr_data <= {{(LINE_BITS - RECORD_BITS){1'b0}}, seal_record};
         media_wr_be <= '0;
-      end else if (capture_ready) begin
+      end else begin
         media_wr_data <= line_data;
         media_wr_be <= line_be;
-        media_wr_addr <= line_address(line_bank, line_tag, entry_set);
       end
-    end else if (!data_beat && capture_waiting) begin
-      media_wr_data <= line_data;
-      media_wr_be <= line_be;
+    end
+    if (line_load) begin
       media_wr_addr <= line_address(line_bank, line_tag, entry_set);
     end
   end

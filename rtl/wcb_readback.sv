@@ -107,9 +107,14 @@ module wcb_readback
     end
   end
 
+  // Input register data. It loads in every cycle that media_rd_ready is high, whether or not
+  // media_rd_valid is, and the stages after it read it only behind input_valid. The gate's enable
+  // is then a register, where media_rd_valid through accept missed the gate's setup at the tree
+  // stage (84.5 ps at SS, run T29): the port's budget leaves no room for the wire to gates that
+  // stand ahead of 570 registers in the clock tree.
   wcb_clock_gate u_input_gate (
     .clk      (clk),
-    .enable   (accept),
+    .enable   (media_rd_ready),
     .test_mode(test_mode),
     .gated_clk(input_clk)
   );

@@ -138,8 +138,38 @@ module wcb_tb_media
         offer(readbacks.pop_front());
       end
     end
+    if (!media_rd_valid) begin
+      drive_idle();
+    end
     media_wr_ready = next_ready();
   end
+
+  function automatic logic [LINE_BITS-1:0] random_line();
+    logic [LINE_BITS-1:0] line;
+    for (int word = 0; word < LINE_BITS / 32; word++) begin
+      line[32*word +: 32] = random_word();
+    end
+    return line;
+  endfunction
+
+  // Drive fresh random values on the idle port in every cycle, so that a register which samples it
+  // outside a readback stores something other than the last one. One idle cycle in four repeats the
+  // sequence and address of a waiting readback, with its line or with random data, because random
+  // sequence numbers almost never reach a busy verify entry.
+  function automatic void drive_idle();
+    int chosen;
+    media_rd_seq = SEQ_BITS'(random_word());
+    media_rd_addr = ADDR_BITS'({random_word(), random_word()});
+    media_rd_data = random_line();
+    if (readbacks.size() > 0 && random_word() % 4 == 0) begin
+      chosen = int'(random_word() % readbacks.size());
+      media_rd_seq = readbacks[chosen].seq;
+      media_rd_addr = readbacks[chosen].address;
+      if (random_word() % 2 == 0) begin
+        media_rd_data = line_of(readbacks[chosen].address);
+      end
+    end
+  endfunction
 
   function automatic void offer(input readback_t readback);
     logic [LINE_BITS-1:0] line;
