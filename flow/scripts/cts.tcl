@@ -153,6 +153,13 @@ mend_hold 5
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Shrink the delay cells that cost setup, on the legalized cells' wires. Ahead of legalization the
+# delay cells on media_rd_data[346] showed no setup miss, and after it they missed by 57.5 ps
+# (T33). A smaller cell stays inside the footprint of the one it replaces.
+estimate_parasitics -placement
+trim_hold 5
+check_placement -verbose
 report_design_area
 
 # Report the stage

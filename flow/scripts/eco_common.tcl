@@ -62,20 +62,26 @@ proc mend_hold {margin} {
     }
   }
 
+  # Add the smallest delay cells one at a time, while setup keeps 10 ps beyond the largest setup
+  # cost that a cell has shown so far. One HB4 cell of 110 ps at SS on each of seven host credit
+  # registers, which missed hold by 1.7 to 31.4 ps, left them 26 to 56 ps short of setup (run T30).
+  set cost 40.0
   foreach endpoint $endpoints {
     lassign $endpoint name slack
     lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getLocation] x y
     set location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
-    for {set count 0} {$count < 8} {incr count} {
-      set hold [get_property [get_pins $name] slack_min]
+    set count 0
+    while {$count < 8} {
       set setup [get_property [get_pins $name] slack_max]
-      if {$hold >= $margin || $setup < 40.0} {
+      if {[get_property [get_pins $name] slack_min] >= $margin || $setup < 10.0 + $cost} {
         break
       }
       insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $name]]] -load_pins [get_pins $name] \
-        -buffer_cell HB4xp67_ASAP7_75t_R -location $location -buffer_name hold_mend_$cells \
+        -buffer_cell HB1xp67_ASAP7_75t_R -location $location -buffer_name hold_mend_$cells \
         -net_name hold_mend_net_$cells
+      set cost [expr {max($cost, $setup - [get_property [get_pins $name] slack_max])}]
       incr cells
+      incr count
     }
     if {$count > 0} {
       incr mended
@@ -85,4 +91,53 @@ proc mend_hold {margin} {
     }
   }
   puts "hold mend: $mended endpoints, $cells delay cells"
+}
+
+# Shrink delay cells on setup misses
+# Hold repair at the tree stage put two HB4 delay cells, about 300 ps at SS, between
+# media_rd_data[346] and its input register, whose hold needed about 25 ps at FF, and left its
+# setup 57.5 ps short (run T30). Each delay cell on a path that misses setup takes the smallest
+# size of its flavour that keeps every path through it at the hold margin.
+proc trim_hold {margin} {
+  set db [ord::get_db]
+  set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+
+  # Take the cells first, since the timer's path ends do not survive a change
+  set cells [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[string match HB* [get_property $cell ref_name]]} {
+        dict set cells [get_full_name $cell] [sta::sta_to_db_inst $cell]
+      }
+    }
+  }
+
+  set trimmed 0
+  dict for {name inst} $cells {
+    set original [[$inst getMaster] getName]
+    if {![regexp {^(HB\dxp67)(_ASAP7_75t_\w+)$} $original -> size flavour]} {
+      continue
+    }
+    set kept $original
+    foreach smaller [lrange $sizes 0 [expr {[lsearch $sizes $size] - 1}]] {
+      $inst swapMaster [$db findMaster $smaller$flavour]
+      if {[get_property [get_pins $name/Y] slack_min] >= $margin} {
+        set kept $smaller$flavour
+        break
+      }
+    }
+    if {$kept ne [[$inst getMaster] getName]} {
+      $inst swapMaster [$db findMaster $kept]
+    }
+    if {$kept ne $original} {
+      incr trimmed
+    }
+  }
+  puts "hold trim: [dict size $cells] delay cells on setup misses, $trimmed made smaller"
 }

@@ -73,6 +73,7 @@ if {$::env(ECO_SETUP)} {
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 mend_hold $::env(ECO_HOLD_MARGIN)
+trim_hold $::env(ECO_HOLD_MARGIN)
 
 # Free the locked cells that the repair resized, so that legalization can move them. On the top,
 # 47 resized cells grew in place over their neighbours and stopped legalization (DPL-0033).

@@ -42,15 +42,20 @@ The RTL was frozen at commit e4c8623, the last change that the bench's retire
 goal called for (a drain read now passes a same-bank release in the top's
 request FIFO). A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit message. One change has been made since, in
-four steps, all at the top's media and host ports. W10's timing report showed
+five steps, all at the top's media and host ports. W10's timing report showed
 the host data and media beat clock gates' setup missed (85.7 ps and 55.2 ps at
 SS) by port budgets that leave no room for the wire to a gate ahead of 600
 registers, so commit 0f1bb97 takes their enables off the ports. The design
 review of the change found ``media_wr_ready`` still in the beat gate's enable
 (D5, mended in d46fba4), T26's route found it next in the side-data gate's
 (D10, 4f41efc), and T28 found it ahead of the registers' input muxes, which
-43dcd87 restructures. The bench passes all 16 items at each step, now with
-random values on the idle host port (runs B1 and B2). The bank's gate-level
+43dcd87 restructures. T29's tree stage then showed the readback input gate's
+enable missing setup through ``media_rd_valid`` (-84.5 ps) and synthesis
+folding ``media_wr_ready`` back into the load logic, so d6e30e5 opens that gate
+on ``media_rd_ready`` alone and forms the media write loads in kept nets
+(T30, design review D11 and D12). The bench passes all 16 items at each step,
+now with random values on the idle host and readback ports (runs B1 and B2,
+review D11). The bank's gate-level
 simulation passed in REL1 at d46fba4; the top's has not been run on the new
 RTL.
 
