@@ -142,20 +142,22 @@ named below are trials of single stages since.
   had not reached its whole run when the session's work was landed, and the
   top's RTL and flow have changed since. The design is not signed off.
 
-Mutants that survive the bench (`make ci`, commit 43dcd87), with the reason
+Mutants that survive the bench (`make ci`, commit 1f81542), with the reason
 where one is known: at the top, the BIST's down-element address order (the
 SRAM models force a bit on every read, which the up elements already find),
 the drain queue's empty flag stuck at 1 (every entry also keeps a SEALED way,
 so the buffer never reads empty), a hold-path bit of the readback CRC's stage
-register (read only in the cycle after it loads) and, among the control
-mutants, bank 3's write-back FIFO empty flag stuck at 1, which is not yet
-analysed. In the bank: a clock gate's clock inverted on one input-queue entry
-(the entry is never read on the edge it is written), two tag-stage compare
-bits, the arbiter's release flag stuck at 1, the BIST LFSR's update condition
-and the control block's idle flag stuck at 1, which no directed case has yet
-reached. Both levels meet the
-mutant bars (top 27 of 30 and 19 of 20 in control logic, bank 27 of 30 and 17
-of 20).
+register (read only in the cycle after it loads), the early reset term of
+``media_wr_seal`` stuck at 0 (drawn since the media write change; the same
+edge clears ``media_wr_valid``, and nothing reads the seal flag without it, so
+no port shows the difference), and, among the control mutants, bank 3's
+write-back FIFO empty flag stuck at 1, which is not yet analysed. In the bank:
+a clock gate's clock inverted on one input-queue entry (the entry is never
+read on the edge it is written), two tag-stage compare bits, the arbiter's
+release flag stuck at 1, the BIST LFSR's update condition and the control
+block's idle flag stuck at 1, which no directed case has yet reached. Both
+levels meet the mutant bars (top 26 of 30 and 19 of 20 in control logic, bank
+27 of 30 and 17 of 20).
 
 ## Use
 
