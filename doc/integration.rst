@@ -335,18 +335,20 @@ Open items
 
 The block is not signed off. The bank is: rebuilt from an empty build folder
 by the release run REL1 of ``runs/runs.rst``, its release run ends in SIGNOFF
-PASS. The top's last whole run (W10) passes routing, DRC, LVS, power and the
-netlist checks, and the following items are open, each listed in
-``signoff/pending``. Trials of single stages since W10 have changed several
-of them, and the runs record gives their figures.
+PASS. The top's last whole run (W11) passes routing, DRC, LVS, power, the
+grid and the netlist checks, and the following items are open, each listed in
+``signoff/pending``. The RTL and flow have changed since W11 at the media
+ports, and the runs record gives the trials' figures.
 
-* Setup misses by 124.5 ps at SS in W10. The host address paths into the
-  credit counters no longer miss at the tree stage; the worst paths there run
-  from ``media_wr_ready`` into the media write data registers.
-* Hold misses by 38.0 ps at SS and 24.8 ps at FF in W10, and 23 pins exceed
-  the 320 ps slew limit. The top's timing ECO, which repairs both on the
-  extracted wires, has run in a trial but not under a whole run.
-* The port registers spread 65.8 ps from their mean at SS in W10, against
-  44.4 ps. The budgets in the timing tables above count from that mean, so a
-  port register that is late takes the difference from your side of the path.
+* Setup misses by 112.2 ps at SS in W11, on the readback input paths and
+  ``media_wr_ready``. The later RTL and flow meet setup at the tree stage and
+  miss by 25.1 ps after detailed route, ahead of the timing ECO.
+* Hold misses by 10.8 ps at SS and 10.0 ps at FF in W11 on host data inputs,
+  and 9 pins exceed the 320 ps slew limit at the same registers.
+* One port register (``ack_addr[3]``) stands 54.8 ps from the mean at SS,
+  against 44.4 ps. The budgets in the timing tables above count from that
+  mean, so a port register that is late takes the difference from your side
+  of the path.
+* The static IR drop on VDD reads 7.40% in one cell row of the channel
+  between the eastern banks, against the top's 2.0%.
 * Every timing figure rests on typical-only SRAM views, derated by 10%.

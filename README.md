@@ -19,22 +19,21 @@ filled and streamed to GDS, with hand-off views that are read back in their stag
   checkout of commit d46fba4 with an empty build folder) built the bank in 93 minutes, and its
   release run ends in SIGNOFF PASS with the release bars: setup met by 8.3 ps at SS, hold by
   5.9 ps at FF, 0.83% static IR drop, no DRC, LVS or route violation, nothing pending.
-- **Top.** Not signed off. Its last whole run is W10 (layout of T21): setup -124.5 ps at SS on
-  the host address paths into the credit counters, hold -38.0 ps at SS, port skew 65.8 ps
-  against 44.4 ps, 23 pins over the slew limit. Since then the credit control sits in a region
-  beside the host pins, the two large clock gates take no enable from a port, the tree stage
-  estimates clock wires on the layer that the routed clock follows (port registers off the
-  window after routing: 567 in T21, 40 in T26), and hold repair leaves no endpoint short at the
-  tree stage. A leaf balance on the routed wires narrowed the port registers' spread further
-  but broke hold, and was taken back (T27). The top
-  part of REL1 had not reached its whole run when this was written; its stages so far are in the
-  runs record. Each open item stands in [signoff/pending](signoff/pending) with its figure and
-  cause.
+- **Top.** Not signed off. Its last whole run is W11 (the RTL and flow of commit 43dcd87, which
+  6a82b6d leaves unchanged, against REL1's bank): LVS, DRC, routing, power, gate-level simulation
+  and crossings pass, and it misses setup by 112.2 ps at SS (809 endpoints), hold by 10.8 ps,
+  the port skew window at one register (54.8 ps against 44.4 ps), the slew limit at 9 pins, and
+  the static IR drop budget on VDD (7.40% against 2.0%) in one cell row of the channel between
+  the eastern banks. The two setup classes of W11 are taken up since: commit d6e30e5 opens the
+  readback input gate on a register and lets `media_wr_ready` select the media write loads
+  last, and 1f81542 shrinks the delay cells that hold repair leaves on setup misses. The top of
+  that RTL and flow meets setup at the tree stage (+0.7 ps, T34) and reads -25.1 ps after
+  detailed route, ahead of its timing ECO; it has had no whole run. Each open item stands in
+  [signoff/pending](signoff/pending) with its figure and cause.
 
 Layout figures come from the runs that the table names: the bank's from REL1 (commit d46fba4), the
-top's from T21 (flow of commit 2ca28d7 through the route ECO) and W10 (constraints and
-configuration of commit 5659230), and the later top trials from the commits that their rows
-name. Bench, coverage and mutant figures come from `make ci` on the RTL of commit 43dcd87.
+top's from W11 (commit 6a82b6d), and the later top trials from the commits that their rows name.
+Bench, coverage and mutant figures come from `make ci` on commit 1f81542.
 
 ## RTL freeze
 
@@ -55,36 +54,35 @@ folding ``media_wr_ready`` back into the load logic, so d6e30e5 opens that gate
 on ``media_rd_ready`` alone and forms the media write loads in kept nets
 (T30, design review D11 and D12). The bench passes all 16 items at each step,
 now with random values on the idle host and readback ports (runs B1 and B2,
-review D11). The bank's gate-level
-simulation passed in REL1 at d46fba4; the top's has not been run on the new
-RTL.
+review D11). The bank's gate-level simulation passed in REL1 at d46fba4 and
+the top's in W11 on the RTL of 43dcd87; the change of d6e30e5 has had none.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +8.3 ps setup at SS, +5.9 ps hold at FF; top setup -124.5 ps at SS, hold -38.0 ps at SS and -24.8 ps at FF (**open**) | runs REL1, W10 |
+| Core clock, func and bist | 888.9 ps | bank +8.3 ps setup at SS, +5.9 ps hold at FF; top setup -112.2 ps at SS (809 endpoints), output setup -13.0 ps, hold -10.8 ps at SS and -10.0 ps at FF (**open**); the top's later RTL and flow meet setup at the tree stage (+0.7 ps) and read -25.1 ps after detailed route | runs REL1, W11, T34 |
 | Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path, now inside its region | runs R10, T25 |
-| Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, runs REL1, W10 |
-| RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, runs REL1, W10 |
+| Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, runs REL1, W11 |
+| RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, runs REL1, W11 |
 | Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 | bench `test=workload` |
 | Readback port to acknowledgment | at most 5 cycles | 5 | bench, top RTL |
 | Drain read to media data beat | at most 6 cycles | 3 to 4 | bench, top RTL |
 | BIST on all 25 macros | under 30,000 cycles, flags a forced bit | 10,243 cycles, flags bank 2 data SRAM 1 only | bench `test=bist`, `test=bist_fault` |
 | Scan chains | at most 700 flops, one level and clock each | bank 16 chains of 511 or 512, top 15 of 464 or 465 on `clk_core` and 1 of 109 on `clk_fab` | [chain maps](doc/) |
 | Bank starting utilization | 53% | 52.9% | `make check-floorplan-wcb_bank` |
-| Outline at RTL freeze | bank at most 26,670 um2, top at most 174,105 um2 | 26,669 um2 and 174,102 um2 | runs REL1, W10 |
+| Outline at RTL freeze | bank at most 26,670 um2, top at most 174,105 um2 | 26,669 um2 and 174,102 um2 | runs REL1, W11 |
 | Channels between banks | at most 12 um | 10.08 um | `make floorplan-wcb_top`, run P9 |
 | Keep-out 30 x 30 um, 5 um halo, M1 to M7 | clear | clear at placement | `make check-floorplan-wcb_top` |
-| Routing layers | bank M1 to M6, top M1 to M7 | routed on those layers | runs REL1, T21 |
-| Detailed route violations | none | 0 at both levels; the bank after its ECO stages, the top at its 20th iteration | runs REL1, T21, W10 |
-| GDS and hand-off views | both levels | GDS of both filled levels; SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists, both abstracts, each read back in its stage; the pin order of both levels in `doc/` | runs REL1, W10 |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.83% on VDD, 0.60% on VSS; top 0.906% on VDD and 0.929% on VSS with the new grid on W5's layout; W10 could not count the test wire repeaters' current (see W10b) | runs REL1, I1, W10 |
-| Power at sign-off's corner | reported | bank 48.2 mW; top 215.4 mW with the four banks | runs REL1, W10 |
+| Routing layers | bank M1 to M6, top M1 to M7 | routed on those layers | runs REL1, W11 |
+| Detailed route violations | none | 0 at both levels after their ECO stages | runs REL1, W11 |
+| GDS and hand-off views | both levels | GDS of both filled levels; SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists, both abstracts, each read back in its stage; the pin order of both levels in `doc/` | runs REL1, W11 |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.83% on VDD, 0.60% on VSS; top 7.40% on VDD in one cell row of the channel between the eastern banks, fed from its west end alone (**open**), VSS passes | runs REL1, W11 |
+| Power at sign-off's corner | reported | bank 48.2 mW; top 218.8 mW with the four banks | runs REL1, W11 |
 | SLVT share | at most 35% | 1.2% of the cells, on W9's bank and W10's top | run C3 |
 | Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,939 placed | `make synth`, run REL1 |
-| Cells, top (planned 17,000) | estimate | 29,347 synthesized at d46fba4 (28,565 before the gate enable change); 49,412 in W10's final netlist | `make synth`, runs REL1, W10 |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars; top: not signed off | runs REL1, W10 |
+| Cells, top (planned 17,000) | estimate | 29,367 synthesized at d6e30e5 (29,240 at 43dcd87); 50,070 instances in W11's final netlist, 7,673 of them tap cells and 5,644 HB4 delay cells | `make synth`, runs T30, W11 |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars; top: not signed off (W11: SIGNOFF FAIL) | runs REL1, W11 |
 
 The planned cell counts do not hold. The bank holds about 8,200 flops, 4,268 of
 them in its six-line input queue, and the top about 7,200 at eight verify
@@ -101,46 +99,43 @@ Closed: the specification with its derived sizes and budgets, the interface,
 the design review tables, both protocol models (pass, and every design rule
 switched off gives a counterexample), the Python reference model, the full
 RTL, the twelve-run bench (all pass, with random values on the idle host
-port) with the retire goal met, the mutants of both levels, coverage in CI,
+and readback ports) with the retire goal met, the mutants of both levels, coverage in CI,
 constraints by mode for both levels, and the own checks listed below with
 their self-tests. The bank is rebuilt from an empty build folder by the
-release run REL1 and signed off with the release bars. At the top, the LVS
-short of W5 is gone with a bank abstract whose obstructions cover its whole
-outline, the top's levels check reads the signed-off bank's report, and the
-top's views (Liberty at three corners, SPEF, SDC, netlist and its own
-abstract) are built and read back.
+release run REL1 and signed off with the release bars. At the top, W11
+passes LVS, DRC, routing, power, the grid, gate-level simulation, crossings,
+equivalence and the netlist checks, and the top's views (Liberty at three
+corners, SPEF, SDC, netlist and its own abstract) are built and read back.
 
 Open, each with a row in [signoff/pending](signoff/pending) where the
-sign-off command measures it. The top's last whole run is W10; the runs
+sign-off command measures it. The top's last whole run is W11; the runs
 named below are trials of single stages since.
 
-- The top's setup (-124.5 ps at SS in W10). The host address paths into the
-  credit counters are closed at the tree stage by the host control region
-  and by keeping hold repair off the hash nets (T25, T28). The worst paths
-  are now ``media_wr_ready`` into the media write data registers' input
-  muxes (-78.5 ps at the tree stage, T28). With the register inputs chosen
-  for each value of the port first, they read -65.5 ps (T29): the port's
-  budget leaves about 300 ps for the logic and the fan-out to 576 registers,
-  and synthesis still folds the port into the logic ahead of the fan-out.
-- The top's hold (-38.0 ps at SS, -24.8 ps at FF in W10) and slew (23 pins).
-  Hold repair now leaves no endpoint short at the tree stage (H1, T28). The
-  timing ECO, which repairs both on the extracted wires, has not been read by
-  a whole run since W10.
-- The top's port skew (65.8 ps at SS against 44.4 ps in W10). With the clock
-  wires estimated on M6 the routed tree keeps the tree stage's balance (40
-  port registers off the window in T26, 567 in T21). The 40 are late leaves
-  that the tree stage, which only delays early leaves, leaves behind; moving
-  them up the tree on the routed wires brought the farthest from +71.1 ps to
-  +47.1 ps, but the repair that followed broke hold (T27), so it is not in
-  the flow.
-- The top's IR drop on its current layout has not been measured; with the
-  new grid on W5's layout it read 0.906% on VDD and 0.929% on VSS (I1).
+- The top's setup (-112.2 ps at SS in W11). Its two classes were delay cells
+  of hold repair on the readback input paths and ``media_wr_ready`` folded
+  deep into the media write load logic. With the readback gate and load
+  change and the delay cell trim the tree stage meets setup (+0.7 ps, T34),
+  and detailed route reads -25.1 ps, again on readback input paths, which the
+  timing ECO's trim takes up; no whole run has read the result.
+- The top's hold (-10.8 ps at SS, -10.0 ps at FF in W11, host data into the
+  ingress registers) and slew (9 pins over 320 ps at the same registers).
+- The top's port skew: one register over the window in W11 (``ack_addr[3]``,
+  54.8 ps against 44.4 ps, with 70.3 ps of clock slew at TT). On the later
+  placement 14 host control registers stand +63.4 ps late at the tree stage:
+  their leaf buffers hang 180 um from their branch buffer on a 74 fF net.
+  Three attempts did not bring them inside (a routed leaf balance, T27; a
+  tree-stage move of late leaves up the tree, T31; a repeater on the branch
+  wire), and their hold and setup pull against each other there.
+- The top's static IR drop on VDD (7.40% in W11): one cell row in the channel
+  between the eastern banks is fed from its west end alone. The grid needs a
+  strap or via stack into that channel.
+- The levels check of W11 read the bank's REL1 run, made before the top's
+  RTL changed; the next top run must follow a bank run at its own commit.
 - Flat timing across the bank boundary (run X2): every pin group meets setup
   and hold in every mode, but the top's side of four groups uses more than
   its half of the period, which the check counts as a miss.
-- Release 1.0: the release run REL1 built and signed off the bank, but its top
-  had not reached its whole run when the session's work was landed, and the
-  top's RTL and flow have changed since. The design is not signed off.
+- Release 1.0: REL1 built and signed off the bank, but no release run has
+  reached the top's whole run. The design is not signed off.
 
 Mutants that survive the bench (`make ci`, commit 1f81542), with the reason
 where one is known: at the top, the BIST's down-element address order (the
