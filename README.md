@@ -27,8 +27,10 @@ filled and streamed to GDS, with hand-off views that are read back in their stag
   the eastern banks. The two setup classes of W11 are taken up since: commit d6e30e5 opens the
   readback input gate on a register and lets `media_wr_ready` select the media write loads
   last, and 1f81542 shrinks the delay cells that hold repair leaves on setup misses. The top of
-  that RTL and flow meets setup at the tree stage (+0.7 ps, T34) and reads -25.1 ps after
-  detailed route, ahead of its timing ECO; it has had no whole run. Each open item stands in
+  that RTL and flow meets setup at the tree stage (+0.7 ps, T34) and reads -16.8 ps after
+  its timing ECO, with hold -32.7 ps at FF and 24 port registers off the window, all at the
+  host control registers, whose leaf of the new tree stands 180 um from its branch; it has had
+  no whole run. Each open item stands in
   [signoff/pending](signoff/pending) with its figure and cause.
 
 Layout figures come from the runs that the table names: the bank's from REL1 (commit d46fba4), the
@@ -61,7 +63,7 @@ the top's in W11 on the RTL of 43dcd87; the change of d6e30e5 has had none.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +8.3 ps setup at SS, +5.9 ps hold at FF; top setup -112.2 ps at SS (809 endpoints), output setup -13.0 ps, hold -10.8 ps at SS and -10.0 ps at FF (**open**); the top's later RTL and flow meet setup at the tree stage (+0.7 ps) and read -25.1 ps after detailed route | runs REL1, W11, T34 |
+| Core clock, func and bist | 888.9 ps | bank +8.3 ps setup at SS, +5.9 ps hold at FF; top setup -112.2 ps at SS (809 endpoints), output setup -13.0 ps, hold -10.8 ps at SS and -10.0 ps at FF (**open**); the top's later RTL and flow meet setup at the tree stage (+0.7 ps) and read -16.8 ps setup and -32.7 ps hold at FF after the timing ECO | runs REL1, W11, T34 |
 | Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path, now inside its region | runs R10, T25 |
 | Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, runs REL1, W11 |
 | RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, runs REL1, W11 |
@@ -115,14 +117,16 @@ named below are trials of single stages since.
   of hold repair on the readback input paths and ``media_wr_ready`` folded
   deep into the media write load logic. With the readback gate and load
   change and the delay cell trim the tree stage meets setup (+0.7 ps, T34),
-  and detailed route reads -25.1 ps, again on readback input paths, which the
-  timing ECO's trim takes up; no whole run has read the result.
+  and the timing ECO on the routed wires leaves -16.8 ps; no whole run has
+  read the result.
 - The top's hold (-10.8 ps at SS, -10.0 ps at FF in W11, host data into the
   ingress registers) and slew (9 pins over 320 ps at the same registers).
 - The top's port skew: one register over the window in W11 (``ack_addr[3]``,
   54.8 ps against 44.4 ps, with 70.3 ps of clock slew at TT). On the later
   placement 14 host control registers stand +63.4 ps late at the tree stage:
-  their leaf buffers hang 180 um from their branch buffer on a 74 fF net.
+  their leaf buffers hang 180 um from their branch buffer on a 74 fF net,
+  and after T34's timing ECO 24 port registers are off, up to +103.9 ps, with
+  hold 32.7 ps short at FF on the same registers.
   Three attempts did not bring them inside (a routed leaf balance, T27; a
   tree-stage move of late leaves up the tree, T31; a repeater on the branch
   wire), and their hold and setup pull against each other there.
