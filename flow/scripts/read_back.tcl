@@ -33,7 +33,11 @@ proc read_netlist {level views corner} {
 proc drives_nothing {name} {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
-    return [expr {[$pin net] eq "NULL"}]
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      return 1
+    }
+    return [expr {[llength [get_pins -quiet -of_objects $net]] == 1 && [get_ports -quiet -of_objects $net] eq ""}]
   }
   set net [get_nets -quiet $name]
   if {[get_ports -quiet $name] eq "" || $net eq ""} {
@@ -159,8 +163,10 @@ if {$::env(READ_BACK) eq "abstract"} {
   set corner $::env(CORNER)
   read_netlist $level $views $corner
 
-  # Check that every driver with a load is annotated. The tree's dummy loads have no output net, and
-  # the AHB-Lite inputs that no register reads have no load.
+  # Check that every driver with a load is annotated. The tree's dummy loads have no output net, the
+  # AHB-Lite inputs that no register reads have no load, and two kept nets of the media write
+  # (line_if_ready, line_if_waiting) keep their drivers after synthesis has copied their logic into
+  # each load, so that nothing reads them.
   set spef $views/${level}_$corner.spef
   read_spef $spef
   sta::redirect_string_begin
