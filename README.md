@@ -134,7 +134,12 @@ named below are trials of single stages since.
   between the eastern banks is fed from its west end alone. The grid needs a
   strap or via stack into that channel.
 - The levels check of W11 read the bank's REL1 run, made before the top's
-  RTL changed; the next top run must follow a bank run at its own commit.
+  RTL changed; the next top run must follow a bank run at its own commit. A
+  bank run at commit 1f81542 on REL1's bank layout ends in SIGNOFF PASS (B3).
+- Two gates of the media write drive nothing: synthesis kept the nets
+  ``line_if_ready`` and ``line_if_waiting`` as asked but copied their logic
+  into their one reader (T34's views). Their keep can go in the next RTL
+  change.
 - Flat timing across the bank boundary (run X2): every pin group meets setup
   and hold in every mode, but the top's side of four groups uses more than
   its half of the period, which the check counts as a miss.
