@@ -8,7 +8,7 @@ acknowledged. It is implemented in ASAP7 at 1.125 GHz as the top level
 `wcb_top` and the partition `wcb_bank`, placed four times from one abstract,
 with 25 SRAM macros, memory BIST and full scan.
 
-![Routed and filled top level (run T21): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
+![Routed and filled top level (run W11): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
 **Status: the bank is signed off; the top is not, and release 1.0 has not been made.** Both
 levels are synthesized at full size, placed, given clock trees, routed without a violation,
@@ -140,9 +140,12 @@ named below are trials of single stages since.
   ``line_if_ready`` and ``line_if_waiting`` as asked but copied their logic
   into their one reader (T34's views). Their keep can go in the next RTL
   change.
-- Flat timing across the bank boundary (run X2): every pin group meets setup
-  and hold in every mode, but the top's side of four groups uses more than
-  its half of the period, which the check counts as a miss.
+- Flat timing across the bank boundary on W11's layouts (run X3) fails in 10
+  pin groups, among them the setup of the bank's BIST, drain queue, ingress
+  and reset inputs and of its drain outputs at SS; the check's table beyond
+  its summary line was not kept, so which of them miss slack and which only
+  overrun the top's half of the period is not recorded (X2 on W10's layouts
+  met slack in every group and overran four budgets).
 - Release 1.0: REL1 built and signed off the bank, but no release run has
   reached the top's whole run. The design is not signed off.
 
