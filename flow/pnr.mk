@@ -87,7 +87,7 @@ openroad_python = $(OPENROAD) -python -no_splash -exit -threads $(THREADS)
 # Keep every stage's database for the next run and for inspection
 .NOTINTERMEDIATE: build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/scan.odb \
   build/%/placed.odb build/%/scan_chains.txt build/%/reports/route_estimate.rpt build/%/cts.odb \
-  build/%/global_route.odb build/%/routed.odb build/%/eco.odb build/%/timing_eco.odb build/%/vt_eco.odb build/%/final.odb build/%/final.def build/%/final.v build/%/views/done
+  build/%/global_route.odb build/%/routed.odb build/%/eco.odb build/%/timing_eco.odb build/wcb_top/late_eco.odb build/%/vt_eco.odb build/%/final.odb build/%/final.def build/%/final.v build/%/views/done
 
 $(PNR_LEVELS:%=floorplan-%): floorplan-%: build/%/floorplan.odb
 $(PNR_LEVELS:%=pdn-%): pdn-%: build/%/pdn.odb
@@ -226,6 +226,24 @@ build/%/timing_eco.odb: build/%/eco.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(PNR
 
 build/wcb_top/timing_eco.odb: $(PNR_SCRIPTS)/clock_report.tcl
 
+# Late ECO of the top on the timing ECO's extracted wires, then a whole route again: a buffer
+# halfway along each wire of 60 um or more whose slew at SS reaches 85% of the cells'
+# 320 ps limit, then delay cells on the last hold misses and smaller delay cells on the last setup
+# misses, at a 5 ps hold margin. The timing ECO's resizer judged the wires from the host data input
+# buffers to the ingress registers, up to 150 um, by its own estimate and left them at 368 ps
+# (T34) and 415 ps (W11). The bank's release runs read no slew miss after their timing ECO.
+wcb_top_SLEW_LIMIT := 320
+wcb_top_SLEW_SHARE := 0.85
+wcb_top_SLEW_LENGTH := 60
+wcb_top_LATE_HOLD_MARGIN := 5
+build/wcb_top/late_eco.odb: build/wcb_top/timing_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
+    $(PNR_SCRIPTS)/late_eco.tcl $(PNR_SCRIPTS)/eco_common.tcl $(STAGE_SCRIPTS)
+	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/timing_eco.spef \
+	  DRC_REPORT=build/wcb_top/reports/late_eco_drc.rpt SLEW_LIMIT=$(wcb_top_SLEW_LIMIT) \
+	  SLEW_SHARE=$(wcb_top_SLEW_SHARE) SLEW_LENGTH=$(wcb_top_SLEW_LENGTH) ECO_HOLD_MARGIN=$(wcb_top_LATE_HOLD_MARGIN) \
+	  ROUTE_ITERATIONS=$(wcb_top_ROUTE_ITERATIONS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
+	  $(openroad_tcl) -log build/wcb_top/logs/late_eco.log $(PNR_SCRIPTS)/late_eco.tcl
+
 # Threshold-voltage ECO of the last setup misses: the cells of each path within the level's margin
 # move to a faster flavour of the same layout, which changes no wire. The bank's second timing ECO
 # left one path 1.9 ps short (run E2); 13 cells closed it to +10.3 ps.
@@ -234,6 +252,13 @@ build/%/vt_eco.odb: build/%/timing_eco.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(
 	$(call pnr_env,$*) INPUT=$< SDC=flow/sdc/$*_func.sdc OUTPUT=$@ SPEF=build/$*/timing_eco.spef \
 	  VT_MARGIN=$($*_VT_MARGIN) \
 	  $(openroad_tcl) -log build/$*/logs/vt_eco.log $(PNR_SCRIPTS)/vt_eco.tcl
+
+# The top's follows its late ECO
+build/wcb_top/vt_eco.odb: build/wcb_top/late_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
+    $(PNR_SCRIPTS)/vt_eco.tcl $(STAGE_SCRIPTS)
+	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/late_eco.spef \
+	  VT_MARGIN=$(wcb_top_VT_MARGIN) \
+	  $(openroad_tcl) -log build/wcb_top/logs/vt_eco.log $(PNR_SCRIPTS)/vt_eco.tcl
 
 # Fill, and the final database, DEF and netlist
 build/%/final.odb build/%/final.def build/%/final.v &: build/%/vt_eco.odb $(PNR_SCRIPTS)/finish.tcl $(PNR_SCRIPTS)/libraries.tcl
