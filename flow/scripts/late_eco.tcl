@@ -226,8 +226,9 @@ if {$changed == 0 && $resized == 0} {
 }
 
 # Route the level again in whole, as the timing ECO does. On T34's layout the incremental route of
-# this ECO's 146 changed nets stopped once on a pin without an access point (DRT-1231) and then
-# stayed at 646 violations from its eighth iteration on (run T36).
+# this ECO's 146 changed nets stopped once on a pin without an access point (DRT-1231), and its
+# second attempt ran all 64 iterations and ended at 646 violations, near 650 from the twelfth on
+# (run T36).
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
