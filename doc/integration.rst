@@ -180,9 +180,11 @@ Target                          Stage
 ``make cts-LEVEL``              clock tree, with setup and hold repaired
 ``make global-route-LEVEL``     global route and repair
 ``make route-LEVEL``            detailed route
-``make final-LEVEL``            route ECO, timing ECO with a whole reroute,
-                                threshold-voltage ECO, fill, final netlist and
-                                GDS
+``make final-LEVEL``            route ECO, timing ECO with a whole reroute, at
+                                the top a late ECO of long-wire slew and the
+                                last hold and setup mends with another whole
+                                reroute, threshold-voltage ECO, fill, final
+                                netlist and GDS
 ``make views-LEVEL``            hand-off views of the finished level
 ``make signoff``                every level built to GDS and views, then
                                 ``signoff run`` on each level and the project's

@@ -204,7 +204,8 @@ Other targets: `make place-LEVEL` (through detailed placement),
 `make route-estimate-LEVEL`, `make cts-LEVEL`, `make global-route-LEVEL`,
 `make route-LEVEL` (detailed route), `make final-LEVEL` (the route ECO of
 the last violations, the timing ECO on the extracted wires with a whole
-reroute, the threshold-voltage ECO of the last setup misses, fill and GDS), `make views-LEVEL` (the hand-off views of a
+reroute, at the top a late ECO of long-wire slew and the last hold and setup misses with another
+whole reroute, the threshold-voltage ECO of the last setup misses, fill and GDS), `make views-LEVEL` (the hand-off views of a
 finished level, one session a corner: SPEF and Liberty at SS, TT and FF, the
 netlist, the GDS, plain SDC of each mode and the level's abstract, each read
 back by OpenROAD or OpenSTA), `make pin-order` (the pin order of both levels
