@@ -21,23 +21,18 @@ filled and streamed to GDS, with hand-off views that are read back in their stag
   are the same, ends in SIGNOFF PASS with the release bars: setup met by 9.3 ps at SS, hold by
   4.7 ps at FF, 0.82% static IR drop, 48.2 mW, no DRC, LVS or route violation, nothing
   pending. The earlier release run REL1 (commit d46fba4) also passed (+8.3 ps, +5.9 ps).
-- **Top.** Not signed off. Its last whole run is W11 (the RTL and flow of commit 43dcd87, which
-  6a82b6d leaves unchanged, against REL1's bank): LVS, DRC, routing, power, gate-level simulation
-  and crossings pass, and it misses setup by 112.2 ps at SS (809 endpoints), hold by 10.8 ps,
-  the port skew window at one register (54.8 ps against 44.4 ps), the slew limit at 9 pins, and
-  the static IR drop budget on VDD (7.40% against 2.0%) in one cell row of the channel between
-  the eastern banks. The two setup classes of W11 are taken up since: commit d6e30e5 opens the
-  readback input gate on a register and lets `media_wr_ready` select the media write loads
-  last, and 1f81542 shrinks the delay cells that hold repair leaves on setup misses. The top of
-  that RTL and flow meets setup at the tree stage (+0.7 ps, T34) and reads -16.8 ps after
-  its timing ECO, with hold -32.7 ps at FF and 24 port registers off the window, all at the
-  host control registers, whose leaves hung 180 um from their branch. Commit 0fb902d feeds
-  those leaves from a tap buffer of their own: trial T35 puts every port register inside the
-  window at the tree stage and reads setup -1.0 ps and hold +5.0 ps at FF at global route.
-  Commit 742e22c feeds the channel's last VDD rail, which brings W11's layout with the new
-  grid to 0.888% (G1). No whole run of the top has read these changes yet: the release run
-  REL2 was started at commit a8bca70 and is to be resumed. Each open item stands in
-  [signoff/pending](signoff/pending) with its figure and cause.
+- **Top.** Not signed off. Its last whole run is the release run REL2 at commit a8bca70
+  (`signoff run signoff/wcb_top.toml --release` after the bank's release run at the same
+  commit, against that bank): LVS, DRC, power, the grid, gate-level simulation,
+  crossings, equivalence, macros, corners and parasitics pass and so do routing, levels and the static IR drop (1.18% on VDD, 1.30% on VSS against 2.0%, on the grid of 742e22c); it misses setup by 17.9 ps at SS
+  (37 endpoints, the readback input registers behind hold repair's delay cells), hold by
+  11.4 ps at FF (17 endpoints) and 1.3 ps at TT (1), and the slew limit at 5 pins (up to
+  339.7 ps at the host data ingress registers, at the end of 150 um wires that the timing ECO's
+  resizer judges by its own estimate). It also misses the port window at SS: 48 of 1,927 port registers stand more than 44.4 ps from the mean, up to -64.8 ps at the host data gate's registers, which the tree stage had put inside on its estimate of the clock wires (FF passes). Commit 4068bd4 adds a late ECO
+  stage for the top (buffers on long wires by their extracted slew, the last hold and setup
+  mends, a whole reroute); trial T37 ran it on REL2's layout (on its own extraction: 95 slew buffers, 43 hold delay cells, 86 delay cells made smaller; after its whole reroute no slew violation, hold +2.4 ps at FF, setup -10.0 ps at SS, and 2 route violations left), and no whole
+  run has read it yet. Each open item stands in [signoff/pending](signoff/pending) with its
+  figure and cause.
 
 Layout figures come from the runs that the table names: the bank's from REL2 (its release run at
 commit a8bca70 on the layout that the flow of 0fb902d built), the top's from W11 (commit 6a82b6d),
@@ -71,7 +66,7 @@ the top's in W11 on the RTL of 43dcd87; the change of d6e30e5 has had none.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +9.3 ps setup at SS, +4.7 ps hold at FF; top setup -112.2 ps at SS (809 endpoints), output setup -13.0 ps, hold -10.8 ps at SS and -10.0 ps at FF (**open**); the top's later RTL and flow meet setup at the tree stage (+0.7 ps) and read -16.8 ps setup and -32.7 ps hold at FF after the timing ECO (T34); with the host control tap, setup -1.0 ps and hold +5.0 ps at FF at global route (T35) | runs REL2, W11, T34, T35 |
+| Core clock, func and bist | 888.9 ps | bank +9.3 ps setup at SS, +4.7 ps hold at FF; top setup -17.9 ps at SS (37 endpoints, readback inputs), hold -11.4 ps at FF (17 endpoints) and -1.3 ps at TT (**open**); the late ECO of 4068bd4 reads -10.0 ps setup and +2.4 ps hold at FF on its own extraction of REL2's layout (T37) | runs REL2, T37 |
 | Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path, now inside its region | runs R10, T25 |
 | Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, runs REL1, W11 |
 | RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, runs REL1, W11 |
@@ -85,14 +80,14 @@ the top's in W11 on the RTL of 43dcd87; the change of d6e30e5 has had none.
 | Channels between banks | at most 12 um | 10.08 um | `make floorplan-wcb_top`, run P9 |
 | Keep-out 30 x 30 um, 5 um halo, M1 to M7 | clear | clear at placement | `make check-floorplan-wcb_top` |
 | Routing layers | bank M1 to M6, top M1 to M7 | routed on those layers | runs REL1, W11 |
-| Detailed route violations | none | 0 at both levels after their ECO stages | runs REL1, W11 |
+| Detailed route violations | none | 0 at both levels after their ECO stages; T37's late ECO left 2 | runs REL2, T37 |
 | GDS and hand-off views | both levels | GDS of both filled levels; SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists, both abstracts, each read back in its stage; the pin order of both levels in `doc/` | runs REL1, W11 |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 7.40% on VDD in W11 in one cell row of the channel between the eastern banks, fed from its west end alone (**open**), VSS passes; 0.888% on VDD with the grid of 742e22c patched into W11's layout | runs REL2, W11, G1 |
-| Power at sign-off's corner | reported | bank 48.2 mW; top 218.8 mW with the four banks | runs REL2, W11 |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.18% on VDD, 1.30% on VSS with the channel rails fed (W11: 7.40% on VDD) | runs REL2, W11 |
+| Power at sign-off's corner | reported | bank 48.2 mW; top 224.3 mW with the four banks | run REL2 |
 | SLVT share | at most 35% | 1.2% of the cells, on W9's bank and W10's top | run C3 |
 | Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,880 placed | `make synth`, run REL2 |
 | Cells, top (planned 17,000) | estimate | 29,367 synthesized at d6e30e5 (29,240 at 43dcd87); 50,070 instances in W11's final netlist, 7,673 of them tap cells and 5,644 HB4 delay cells | `make synth`, runs T30, W11 |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars; top: not signed off (W11: SIGNOFF FAIL) | runs REL2, W11 |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars; top: SIGNOFF FAIL in REL2 (slack, clocks, electrical) | run REL2 |
 
 The planned cell counts do not hold. The bank holds about 8,200 flops, 4,268 of
 them in its six-line input queue, and the top about 7,200 at eight verify
@@ -112,44 +107,37 @@ RTL, the twelve-run bench (all pass, with random values on the idle host
 and readback ports) with the retire goal met, the mutants of both levels, coverage in CI,
 constraints by mode for both levels, and the own checks listed below with
 their self-tests. The bank is rebuilt from an empty build folder by the
-release runs REL1 and REL2 and signed off with the release bars. At the top, W11
-passes LVS, DRC, routing, power, the grid, gate-level simulation, crossings,
-equivalence and the netlist checks, and the top's views (Liberty at three
+release runs REL1 and REL2 and signed off with the release bars. At the top, the release run REL2
+passes LVS, DRC (on the new grid), power, the grid, gate-level simulation, crossings,
+equivalence, macros, corners, parasitics and the constraints, and the top's views (Liberty at three
 corners, SPEF, SDC, netlist and its own abstract) are built and read back.
 
 Open, each with a row in [signoff/pending](signoff/pending) where the
 sign-off command measures it. The top's last whole run is W11; the runs
 named below are trials of single stages since.
 
-- The top's setup (-112.2 ps at SS in W11). Its two classes were delay cells
-  of hold repair on the readback input paths and ``media_wr_ready`` folded
-  deep into the media write load logic. With the readback gate and load
-  change and the delay cell trim the tree stage meets setup (+0.7 ps, T34),
-  and the timing ECO on the routed wires leaves -16.8 ps; no whole run has
-  read the result.
-- The top's hold (-10.8 ps at SS, -10.0 ps at FF in W11, host data into the
-  ingress registers) and slew (9 pins over 320 ps at the same registers).
-- The top's port skew: one register over the window in W11 (``ack_addr[3]``,
-  54.8 ps against 44.4 ps, with 70.3 ps of clock slew at TT). On the later
-  placement 14 host control registers stood +63.4 ps late at the tree stage,
-  with their leaf buffers 180 um from their branch buffer, and after T34's
-  timing ECO 24 port registers were off, up to +103.9 ps, with hold 32.7 ps
-  short at FF on the same registers. Three attempts did not bring them inside
-  (a routed leaf balance, T27; a tree-stage move of late leaves up the tree,
-  T31; a repeater on the branch wire). A fourth, a tap buffer of their own
-  beside the tree net that brings them to the mean (0fb902d, guarded after a
-  review in 742e22c and a8bca70), puts all 1,945 port registers inside the
-  window at the tree stage (T35, REL2) and meets hold at FF at global route
-  (+5.0 ps, T35). No routed layout of it has been timed yet.
-- The top's static IR drop on VDD (7.40% in W11): the last VDD rail of each
-  channel between the banks had no via stack up to M5 outside the spine,
-  because the macro grid's halo ended the M5 straps a spacing short of it.
-  Commit 742e22c sets the halo to 1.9 um on the bank edge that faces the
-  channel, and the ir check reads 0.888% on W11's layout with that grid
-  patched in (G1); the grid has not yet been through a whole run.
-- The levels check of W11 read the bank's REL1 run, made before the top's
-  RTL changed; the next top run must follow a bank run at its own commit. A
-  bank run at commit 1f81542 on REL1's bank layout ends in SIGNOFF PASS (B3).
+- The top's setup (-17.9 ps at SS in REL2, 37 endpoints; W11 read -112.2 ps).
+  The misses are the readback input registers behind the delay cells of hold
+  repair; the timing ECO's trim of those cells took the detailed route's
+  -48.4 ps to -17.9 ps, and the late ECO of 4068bd4 to -10.0 ps on its own
+  extraction (T37).
+- The top's hold (-11.4 ps at FF, 17 endpoints, and -1.3 ps at TT in REL2)
+  and slew (5 pins over 320 ps at the host data ingress registers, up to
+  339.7 ps, at the end of 150 um wires that the timing ECO's resizer judges by
+  its own estimate, T36). The late ECO puts a buffer halfway along each such
+  wire on its extracted slew and mends the last hold misses: on REL2's layout
+  it leaves no slew violation and +2.4 ps of hold at FF, with 2 route
+  violations left (T37). No whole run has read it.
+- The top's port skew at SS (48 of 1,927 port registers over the 44.4 ps
+  window in REL2, up to -64.8 ps at the host data gate's registers; FF
+  passes). The tree stage put every port register inside on its M6 estimate
+  of the clock wires (REL2's tree stage: 0 off at SS and FF), the detailed
+  route's wires leave 9 off and the timing ECO's whole reroute 51 (the flow's
+  own count), all early: the short subtrees of the host data gate lose
+  against the long ones once the clock is routed on M4 to M7. Four attempts on
+  earlier port registers (T27, T31, a branch repeater, the host control tap
+  of 0fb902d) did not take this up; the estimate of the clock wires against
+  their route is the next cause to find.
 - Two gates of the media write drive nothing: synthesis kept the nets
   ``line_if_ready`` and ``line_if_waiting`` as asked but copied their logic
   into their one reader (T34's views). Their keep can go in the next RTL
@@ -160,13 +148,11 @@ named below are trials of single stages since.
   its summary line was not kept, so which of them miss slack and which only
   overrun the top's half of the period is not recorded (X2 on W10's layouts
   met slack in every group and overran four budgets).
-- Release 1.0: REL1 built and signed off the bank, but no release run has
-  reached the top's whole run. REL2 (`make -j2 signoff THREADS=6
-  SIGNOFF_FLAGS=--release` from a clean checkout and an empty build folder)
-  built the bank at commit 0fb902d and ran its release run there and again
-  at a8bca70, whose bank inputs are the same, and was in the top's stages
-  when the work was landed; it resumes from its last finished stage. The
-  design is not signed off.
+- Release 1.0: the release run REL2 (`make -j2 signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout and an empty build folder, commit a8bca70) signed off
+  the bank and ended in SIGNOFF FAIL at the top (slack, clocks, electrical), so
+  release 1.0 is not made and the design is not signed off. Its flat timing
+  and own checks had not ended when the work was landed.
 
 Mutants that survive the bench (`make ci`, commit 1f81542), with the reason
 where one is known: at the top, the BIST's down-element address order (the
