@@ -152,7 +152,7 @@ named below are trials of single stages since.
   from a clean checkout and an empty build folder, commit a8bca70) signed off
   the bank and ended in SIGNOFF FAIL at the top (slack, clocks, electrical), so
   release 1.0 is not made and the design is not signed off. Its flat timing
-  and own checks had not ended when the work was landed.
+  and own checks were stopped before they ended, to land the work.
 
 Mutants that survive the bench (`make ci`, commit 1f81542), with the reason
 where one is known: at the top, the BIST's down-element address order (the
