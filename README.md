@@ -24,7 +24,7 @@ filled and streamed to GDS, with hand-off views that are read back in their stag
 - **Top.** Not signed off. Its last whole run is the release run REL2 at commit a8bca70
   (`signoff run signoff/wcb_top.toml --release` after the bank's release run at the same
   commit, against that bank): LVS, DRC, power, the grid, gate-level simulation,
-  crossings, equivalence, macros, corners and parasitics pass and so do routing, levels and the static IR drop (1.18% on VDD, 1.30% on VSS against 2.0%, on the grid of 742e22c); it misses setup by 17.9 ps at SS
+  crossings, equivalence, macros, corners and parasitics pass and so do routing, levels and the static IR drop (1.18% on VDD, 1.30% on VSS against 2.0%, on the grid of 742e22c; the ir and levels groups fail only on their pending rows, which no longer fail and are removed); it misses setup by 17.9 ps at SS
   (37 endpoints, the readback input registers behind hold repair's delay cells), hold by
   11.4 ps at FF (17 endpoints) and 1.3 ps at TT (1), and the slew limit at 5 pins (up to
   339.7 ps at the host data ingress registers, at the end of 150 um wires that the timing ECO's
