@@ -236,12 +236,24 @@ wcb_top_SLEW_LIMIT := 320
 wcb_top_SLEW_SHARE := 0.85
 wcb_top_SLEW_LENGTH := 60
 wcb_top_LATE_HOLD_MARGIN := 5
+# Before these, delay buffers ahead of the clock leaves whose registers on the host, acknowledgment
+# and media port paths stand more than the window (5% of the period) less 8 ps ahead of the mean at
+# SS or FF, where the paths that those registers launch keep the buffer's delay and 5 ps. On REL2's
+# routed wires the host data gate's leaves stood up to 64.8 ps early at SS (48 of 1,927 registers
+# outside 44.4 ps); T37's whole route again moved them about 6 ps, which the 8 ps allow for.
+# The whole route runs up to 64 iterations: T37's stopped at 30 with one violation left and falling.
+wcb_top_WINDOW_PORTS := host_* ack_* media_*
+wcb_top_WINDOW_MARGIN := 8
+wcb_top_WINDOW_SETUP_MARGIN := 5
+wcb_top_LATE_ROUTE_ITERATIONS := 64
 build/wcb_top/late_eco.odb: build/wcb_top/timing_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
-    $(PNR_SCRIPTS)/late_eco.tcl $(PNR_SCRIPTS)/eco_common.tcl $(STAGE_SCRIPTS)
+    $(PNR_SCRIPTS)/late_eco.tcl $(PNR_SCRIPTS)/port_window.tcl $(PNR_SCRIPTS)/eco_common.tcl $(STAGE_SCRIPTS)
 	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/timing_eco.spef \
 	  DRC_REPORT=build/wcb_top/reports/late_eco_drc.rpt SLEW_LIMIT=$(wcb_top_SLEW_LIMIT) \
 	  SLEW_SHARE=$(wcb_top_SLEW_SHARE) SLEW_LENGTH=$(wcb_top_SLEW_LENGTH) ECO_HOLD_MARGIN=$(wcb_top_LATE_HOLD_MARGIN) \
-	  ROUTE_ITERATIONS=$(wcb_top_ROUTE_ITERATIONS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
+	  WINDOW_PORTS="$(wcb_top_WINDOW_PORTS)" WINDOW_MARGIN=$(wcb_top_WINDOW_MARGIN) \
+	  WINDOW_SETUP_MARGIN=$(wcb_top_WINDOW_SETUP_MARGIN) \
+	  ROUTE_ITERATIONS=$(wcb_top_LATE_ROUTE_ITERATIONS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	  $(openroad_tcl) -log build/wcb_top/logs/late_eco.log $(PNR_SCRIPTS)/late_eco.tcl
 
 # Threshold-voltage ECO of the last setup misses: the cells of each path within the level's margin

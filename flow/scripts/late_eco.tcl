@@ -1,8 +1,10 @@
-# Late ECO of the routed top on the timing ECO's extracted wires: a buffer halfway along each long
-# wire whose slew nears the limit, delay cells on the last hold misses and smaller delay cells on
-# the last setup misses, then the level routed again in whole
+# Late ECO of the routed top on the timing ECO's extracted wires: delay buffers ahead of the clock
+# leaves whose port registers stand early, a buffer halfway along each long wire whose slew nears
+# the limit, delay cells on the last hold misses and smaller delay cells on the last setup misses,
+# then the level routed again in whole
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
+source $::env(FLOW_SCRIPTS)/port_window.tcl
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -21,6 +23,12 @@ proc summary {label} {
 }
 summary "before"
 report_check_types -max_slew -violators -corner SS
+
+# Registers on the paths of the ports that are timed against clk_core in every mode, and the window
+# of 5% of the period around the mean that sign-off holds them to
+set port_registers [port_path_registers $block $::env(WINDOW_PORTS)]
+set window [expr {0.05 * [get_property [get_clocks clk_core] period]}]
+window_report "before" clk_core $port_registers $window
 
 # Buffers halfway along long wires whose extracted slew nears the limit. The resizer judges slew on
 # its own wire estimate, which took the wires of up to 150 um from the host data input buffers to
@@ -151,6 +159,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+mend_port_window $block clk_core $port_registers [expr {$window - $::env(WINDOW_MARGIN)}] $::env(WINDOW_SETUP_MARGIN) \
+  BUFx12_ASAP7_75t_L 3
+window_report "delay buffers placed, on the wires read" clk_core $port_registers $window
 mend_slew $::env(SLEW_LIMIT) $::env(SLEW_SHARE) $::env(SLEW_LENGTH) BUFx4_ASAP7_75t_R
 unset_dont_use [get_lib_cells */HB*]
 mend_hold $::env(ECO_HOLD_MARGIN)
@@ -278,4 +289,5 @@ write_spef [file rootname $::env(OUTPUT)].spef
 read_spef -corner SS [file rootname $::env(OUTPUT)].spef
 read_spef -corner FF [file rootname $::env(OUTPUT)].spef
 summary "after"
+window_report "after" clk_core $port_registers $window
 report_check_types -max_slew -violators -corner SS
