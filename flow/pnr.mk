@@ -265,12 +265,17 @@ build/%/vt_eco.odb: build/%/timing_eco.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(
 	  VT_MARGIN=$($*_VT_MARGIN) \
 	  $(openroad_tcl) -log build/$*/logs/vt_eco.log $(PNR_SCRIPTS)/vt_eco.tcl
 
-# The top's follows its late ECO
+# The top's follows its late ECO, and keeps the hold margin at each swap: its last setup misses are
+# the readback inputs, whose hold delay cells the bank's form of the stage would swap unchecked. On
+# T37's late ECO database five swaps (three HB4 delay cells to L, two input buffers to SL) took
+# setup from -2.5 ps to +3.0 ps at SS with hold unchanged at +2.4 ps at FF.
+wcb_top_VT_MARGIN := 3
+wcb_top_VT_HOLD_MARGIN := 3
 build/wcb_top/vt_eco.odb: build/wcb_top/late_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
-    $(PNR_SCRIPTS)/vt_eco.tcl $(STAGE_SCRIPTS)
+    $(PNR_SCRIPTS)/vt_hold_eco.tcl $(STAGE_SCRIPTS)
 	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/late_eco.spef \
-	  VT_MARGIN=$(wcb_top_VT_MARGIN) \
-	  $(openroad_tcl) -log build/wcb_top/logs/vt_eco.log $(PNR_SCRIPTS)/vt_eco.tcl
+	  VT_MARGIN=$(wcb_top_VT_MARGIN) VT_HOLD_MARGIN=$(wcb_top_VT_HOLD_MARGIN) \
+	  $(openroad_tcl) -log build/wcb_top/logs/vt_eco.log $(PNR_SCRIPTS)/vt_hold_eco.tcl
 
 # Fill, and the final database, DEF and netlist
 build/%/final.odb build/%/final.def build/%/final.v &: build/%/vt_eco.odb $(PNR_SCRIPTS)/finish.tcl $(PNR_SCRIPTS)/libraries.tcl
