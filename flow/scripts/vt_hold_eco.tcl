@@ -7,14 +7,16 @@
 # R flavour costs 2.0 times, so a swap there can keep hold and still give setup back.
 source $::env(FLOW_SCRIPTS)/corners.tcl
 read_db $::env(INPUT)
-set ::clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/flow_constraints.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Time the routed wires from the late ECO's extraction, at both corners
+# Read the late ECO's extracted wires ahead of the constraints, so that the port budgets count from
+# the register that stands at the mean on these wires, as at sign-off. Read the other way round, the
+# stage took T37's setup for -2.5 ps where sign-off's order gives -5.1 ps.
 read_spef -corner SS $::env(SPEF)
 read_spef -corner FF $::env(SPEF)
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/flow_constraints.tcl
 set margin $::env(VT_MARGIN)
 set hold_margin $::env(VT_HOLD_MARGIN)
 proc summary {label} {
