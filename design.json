@@ -85,7 +85,7 @@
       "+test=resets +sram_init=random",
       "+test=ahb",
       "+test=bist",
-      "+test=bist_fault +sram_stuck=u_bank2.u_data_ram1:5"
+      "+test=bist_fault +sram_stuck=u_bank0.u_mask_ram:5,u_bank1.u_tag_ram:5,u_bank2.u_data_ram1:5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -69,6 +69,9 @@ Port                Dir  Width Clock        Meaning
 ``media_rd_data``   in   512   ``clk_core`` line as the media holds it
 =================== ==== ===== ============ ===================================
 
+``media_wr_seal`` is low whenever ``media_wr_valid`` is low, also from the
+second edge of a core reset on.
+
 AHB-Lite and test
 -----------------
 
@@ -287,7 +290,10 @@ The buffer is empty when all ways of all banks are INVALID and the host input
 register, the input and request queues, the seal FIFOs and buffers, the drain
 queue and its head, the request and order FIFOs, the drain path and the verify
 table are all empty. EMPTY is set only after the buffer has been empty for 8
-consecutive cycles. Once a flush has sealed all lines and all of them have
+consecutive cycles. A sweep walk keeps a step in flight in every slot that
+nothing else takes, so EMPTY stays clear while FLUSH_BUSY is set, except in
+the first few cycles of a walk, since FLUSH_BUSY reaches STATUS through fewer
+registers than EMPTY. Once a flush has sealed all lines and all of them have
 been acknowledged, EMPTY is set and the counters agree with what was seen at
 the ports.
 

@@ -717,15 +717,18 @@ module wcb_tb;
         fail($sformatf("host_ready=%0d media_rd_ready=%0d at edge %0d of a core reset", host_ready, media_rd_ready,
                        reset_cycles));
       end
-      if (reset_cycles >= (released_once ? 2 : 4) && (ack_valid || media_wr_valid)) begin
-        fail($sformatf("ack_valid=%0d media_wr_valid=%0d at edge %0d of a core reset", ack_valid, media_wr_valid,
-                       reset_cycles));
+      if (reset_cycles >= (released_once ? 2 : 4) && (ack_valid || media_wr_valid || media_wr_seal)) begin
+        fail($sformatf("ack_valid=%0d media_wr_valid=%0d media_wr_seal=%0d at edge %0d of a core reset", ack_valid,
+                       media_wr_valid, media_wr_seal, reset_cycles));
       end
     end else begin
       reset_cycles = 0;
       released_once = 1'b1;
       cycles_since_release++;
       check_outputs_known();
+      if (media_wr_seal && !media_wr_valid) begin
+        fail("media_wr_seal high with no beat offered");
+      end
       if (cycles_since_release <= TAG_CLEAR_CYCLES && (host_ready || media_rd_ready)) begin
         fail($sformatf("ready %0d cycles after the core reset ends, before the tag clear", cycles_since_release));
       end
@@ -877,6 +880,7 @@ module wcb_tb;
     int          last_pending;
     logic [31:0] status;
     bit          walking;
+    bit          empty_walking;
     wait_host_idle(limit);
     flush();
     start = cycle;
@@ -901,10 +905,19 @@ module wcb_tb;
     // Wait for FLUSH_BUSY to clear, because the walk can outlast the last acknowledgment and would
     // seal lines that the next step opens. The first read comes 16 cycles after the flush so that it
     // sees a walk started by it.
+    empty_walking = 1'b0;
     do begin
       wait_cycles(16);
       reg_read(REG_STATUS, status);
       walking = status[STATUS_FLUSH_BUSY];
+
+      // A walk takes every slot that nothing else takes, so a step is always in flight and the buffer
+      // is not empty while it runs. FLUSH_BUSY reaches STATUS through fewer registers than EMPTY, so
+      // only the first cycles of a walk, never two reads in a row, may show both.
+      if (walking && status[STATUS_EMPTY] && empty_walking) begin
+        fail($sformatf("STATUS 0x%08h shows EMPTY in two reads during a sweep walk", status));
+      end
+      empty_walking = walking && status[STATUS_EMPTY];
       if (walking && cycle - start > limit) begin
         fail($sformatf("sweep walk still running (STATUS 0x%08h) %0d cycles after the flush", status, limit));
         return;
@@ -1253,6 +1266,33 @@ module wcb_tb;
       expect_versions(address, 2, 20);
     end
 
+    // Reach the merge limit with the last writes in consecutive slots, so that each merge takes the count
+    // of the one ahead from its bypass and not from the SRAM word. Bank k puts the line in way k.
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      note($sformatf("same_line: bank %0d, way %0d, thirteen one-byte writes, then four in consecutive slots", bank, bank));
+      wait_cycles(20);
+      for (int line = 0; line < bank; line++) begin
+        send(address_at(bank, 36 + bank, random_tag()), byte_run(32, 4));
+      end
+      address = address_at(bank, 36 + bank, random_tag());
+      for (int count = 0; count < MERGE_LIMIT - 2; count++) begin
+        send(address, byte_run(count, 1));
+      end
+      wait_host_idle(1000);
+      wait_cycles(20);
+      for (int count = MERGE_LIMIT - 2; count < MERGE_LIMIT + 2; count++) begin
+        send(address, byte_run(count, 1));
+      end
+      wait_host_idle(1000);
+      wait_cycles(200);
+      if (seals_of(address) != 1 || writes_acked(address) != MERGE_LIMIT) begin
+        fail($sformatf("after seventeen open writes 0x%09h was written %0d times with %0d writes acknowledged, expected once with %0d",
+                       address, seals_of(address), writes_acked(address), MERGE_LIMIT));
+      end
+      drain_all(3000);
+      expect_versions(address, 2, MERGE_LIMIT + 2);
+    end
+
     // A line is made full while the ways below it are sealed, and a miss in its set follows in the next
     // slot. Its eviction first meets the line that just became full.
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -1337,7 +1377,8 @@ module wcb_tb;
       1: return "with releases around it";
       2: return "in the slot after a write to its first line";
       3: return "with its first line sealed";
-      default: return "in the slot after a write to its second line, the first sealed";
+      4: return "in the slot after a write to its second line, the first sealed";
+      default: return "in the slot after a write to its fourth line, the first two sealed";
     endcase
   endfunction
 
@@ -1401,6 +1442,7 @@ module wcb_tb;
     logic [ADDR_BITS-1:0] firsts [4];
     logic [ADDR_BITS-1:0] seconds [4];
     int                   sealed;
+    int                   expected;
     int                   bank;
     int                   set;
 
@@ -1410,11 +1452,12 @@ module wcb_tb;
     // the slot after a write to the way it selects, which defers the eviction to a later slot, and with
     // a sealed line in the set, which the eviction leaves alone. A deferred eviction counts as the
     // merge's one eviction, so with a sealed line already in the set the miss evicts nothing more and
-    // waits for that line's release.
-    for (int round = 0; round < 5 * NUM_BANKS; round++) begin
-      bank = round / 5;
+    // waits for that line's release. A write to a higher way than the one that the eviction selects
+    // must not defer it.
+    for (int round = 0; round < 6 * NUM_BANKS; round++) begin
+      bank = round / 6;
       set = 10 + round;
-      note($sformatf("conflict: miss in full set %0d of bank %0d %s", set, bank, eviction_case(round % 5)));
+      note($sformatf("conflict: miss in full set %0d of bank %0d %s", set, bank, eviction_case(round % 6)));
       for (int way = 0; way < 5; way++) begin
         tags[way] = address_at(bank, set, random_tag());
       end
@@ -1423,7 +1466,7 @@ module wcb_tb;
       end
       wait_host_idle(1000);
       wait_cycles(30);
-      case (round % 5)
+      case (round % 6)
         1: begin
           for (int line = 0; line < 8; line++) begin
             send(address_at(bank, 40 + line, random_tag()), '1);
@@ -1441,6 +1484,12 @@ module wcb_tb;
           wait_sealed(tags, 1, 400);
           send(tags[1], byte_run(40, 8));
         end
+        5: begin
+          send(tags[0], '1);
+          send(tags[1], '1);
+          wait_sealed(tags, 2, 400);
+          send(tags[3], byte_run(40, 8));
+        end
         default: ;
       endcase
       send(tags[4], byte_run(0, 8));
@@ -1449,9 +1498,10 @@ module wcb_tb;
 
       // expect the sealed line, if any, and the eviction that the specification gives
       sealed = sealed_lines(tags);
-      if (sealed != (round % 5 == 3 ? 2 : 1) || seals_of(tags[4]) != 0) begin
+      expected = round % 6 == 3 ? 2 : (round % 6 == 5 ? 3 : 1);
+      if (sealed != expected || seals_of(tags[4]) != 0) begin
         fail($sformatf("a waiting miss in set %0d of bank %0d (%s) left %0d of its four lines and its own line %0d times written, expected %0d and 0",
-                       set, bank, eviction_case(round % 5), sealed, seals_of(tags[4]), round % 5 == 3 ? 2 : 1));
+                       set, bank, eviction_case(round % 6), sealed, seals_of(tags[4]), expected));
       end
       drain_all(6000);
     end
@@ -1714,6 +1764,7 @@ module wcb_tb;
     logic [ADDR_BITS-1:0] address;
     ahb_result_t          result;
     longint               released;
+    bit                   beat_moves;
 
     // set a retry limit of 3
     set_retry_limit(3);
@@ -1728,9 +1779,21 @@ module wcb_tb;
       send(addresses[index], random_below(3) == 0 ? '1 : byte_run(random_below(48), 16));
     end
     wait_cycles(700);
-    note($sformatf("core_reset: rst_core_n low with %0d writes unacknowledged and %0d queued",
+
+    // Assert the reset in a cycle in which a data beat moves, so that it must also drop the seal beat
+    // that would follow. The flush puts the open lines on their way to the media.
+    flush();
+    beat_moves = 1'b0;
+    for (int tries = 0; tries < 400 && !beat_moves; tries++) begin
+      @(negedge clk_core);
+      #(core_period_ns / 4.0);
+      beat_moves = media_wr_valid && !media_wr_seal && media_wr_ready;
+    end
+    if (!beat_moves) begin
+      fail("no data beat met media_wr_ready within 400 cycles of traffic");
+    end
+    note($sformatf("core_reset: rst_core_n low as a data beat moves, with %0d writes unacknowledged and %0d queued",
                    pending_total, host_queue.size()));
-    #(core_period_ns / 3.0);
     rst_core_n = 1'b0;
 
     // registers during the reset: core ones answer ERROR, fabric ones work
@@ -2311,23 +2374,25 @@ module wcb_tb;
     logic [31:0] fails;
     longint      duration;
 
-    // solid background only, which a bit stuck at one fails on its first read
-    note("bist_fault: March C- with the solid background, bit 5 of bank 2 data SRAM 1 stuck");
+    // Expect the fault of each of banks 0 to 2 from its own engine, and no other. The run forces bit 5
+    // of one macro in each, and the solid background fails a bit stuck at one on its first read.
+    note("bist_fault: March C- with the solid background, bit 5 stuck in bank 0 mask, bank 1 tag and bank 2 data SRAM 1");
     reg_write(REG_BIST_BACKGROUNDS, 32'h1);
     wait_cycles(40);
     run_bist(1'b0, 1'b0, status, duration);
     note($sformatf("bist_fault: done after about %0d core cycles, STATUS 0x%08h", duration, status));
     reg_read(REG_BIST_FAIL, fails);
-    if (fails != 32'd1 << 14) begin
-      fail($sformatf("BIST_FAIL reads 0x%08h, expected only bit 14 (bank 2 data SRAM 1)", fails));
+    if (fails != (32'd1 << 5 | 32'd1 << 6 | 32'd1 << 14)) begin
+      fail($sformatf("BIST_FAIL reads 0x%08h, expected bits 5, 6 and 14 (bank 0 mask, bank 1 tag, bank 2 data SRAM 1)",
+                     fails));
     end
     if (!status[STATUS_BIST_FAIL]) begin
       fail("STATUS does not show BIST_FAIL");
     end
 
-    // traffic that avoids the faulty bank
-    note("bist_fault: traffic to banks 0, 1 and 3");
-    send_random_lines(60, 4'b1011);
+    // traffic that avoids the faulty banks
+    note("bist_fault: traffic to bank 3");
+    send_random_lines(60, 4'b1000);
     final_check();
   endtask
 

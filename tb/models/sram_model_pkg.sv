@@ -15,10 +15,9 @@ package sram_model_pkg;
     return result;
   endfunction
 
-  // forced bit of this instance named by +sram_stuck=PATH[:BIT], else -1
-  function automatic int sram_stuck_bit(input string instance_path);
+  // forced bit of this instance if it matches PATH, else -1
+  function automatic int matched_bit(input string instance_path, input string request);
     int    bit_index;
-    string request;
     string path;
     string own;
     string wanted;
@@ -29,9 +28,6 @@ package sram_model_pkg;
     int    from;
     int    found;
     bit_index = 0;
-    if (!$value$plusargs("sram_stuck=%s", request)) begin
-      return -1;
-    end
     colon = -1;
     for (int i = 0; i < request.len(); i++) begin
       if (request[i] == ":") begin
@@ -71,6 +67,29 @@ package sram_model_pkg;
       end
     end
     return from > 0 ? bit_index : -1;
+  endfunction
+
+  // forced bit of this instance named by +sram_stuck=PATH[:BIT][,PATH[:BIT]...], else -1
+  function automatic int sram_stuck_bit(input string instance_path);
+    string request;
+    int    start;
+    int    bit_index;
+    if (!$value$plusargs("sram_stuck=%s", request)) begin
+      return -1;
+    end
+    start = 0;
+    for (int i = 0; i <= request.len(); i++) begin
+      if (i == request.len() || request[i] == ",") begin
+        if (i > start) begin
+          bit_index = matched_bit(instance_path, request.substr(start, i - 1));
+          if (bit_index >= 0) begin
+            return bit_index;
+          end
+        end
+        start = i + 1;
+      end
+    end
+    return -1;
   endfunction
 
 endpackage
