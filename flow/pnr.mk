@@ -241,11 +241,13 @@ wcb_top_LATE_HOLD_MARGIN := 5
 # SS or FF, where the paths that those registers launch keep the buffer's delay and 5 ps. On REL2's
 # routed wires the host data gate's leaves stood up to 64.8 ps early at SS (48 of 1,927 registers
 # outside 44.4 ps); T37's whole route again moved them about 6 ps, which the 8 ps allow for.
-# The whole route runs up to 64 iterations: T37's stopped at 30 with one violation left and falling.
+# The whole route runs 30 iterations, then up to two rounds on the nets of the violations left. With
+# 64 iterations (8c31748 on REL2's layout) it stood at one or two violations from the 45th on, and
+# its stubborn-tile iterations took 18 to over 45 minutes each on two threads.
 wcb_top_WINDOW_PORTS := host_* ack_* media_*
 wcb_top_WINDOW_MARGIN := 8
 wcb_top_WINDOW_SETUP_MARGIN := 5
-wcb_top_LATE_ROUTE_ITERATIONS := 64
+wcb_top_LATE_ROUTE_ITERATIONS := 30
 build/wcb_top/late_eco.odb: build/wcb_top/timing_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
     $(PNR_SCRIPTS)/late_eco.tcl $(PNR_SCRIPTS)/port_window.tcl $(PNR_SCRIPTS)/eco_common.tcl $(STAGE_SCRIPTS)
 	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/timing_eco.spef \

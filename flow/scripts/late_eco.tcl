@@ -250,19 +250,23 @@ pin_access
 global_route
 late_route $::env(ROUTE_ITERATIONS)
 
-# Route the nets of the violations that are left again, as the route ECO stage does
-set report [open $::env(DRC_REPORT)]
-set nets {}
-while {[gets $report line] >= 0} {
-  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    if {[lsearch -exact $nets $name] < 0} {
-      lappend nets $name
+# Route the nets of the violations that are left again, as the route ECO stage does, in up to two
+# rounds. T37's one round took 1 violation to 6 and then 2.
+for {set round 1} {$round <= 2} {incr round} {
+  set report [open $::env(DRC_REPORT)]
+  set nets {}
+  while {[gets $report line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[lsearch -exact $nets $name] < 0} {
+        lappend nets $name
+      }
     }
   }
-}
-close $report
-if {[llength $nets]} {
-  puts "late eco: [count_violations $::env(DRC_REPORT)] violations on [llength $nets] nets, routed again"
+  close $report
+  if {![llength $nets]} {
+    break
+  }
+  puts "late eco: round $round: [count_violations $::env(DRC_REPORT)] violations on [llength $nets] nets, routed again"
   foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -288,6 +292,11 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file rootname $::env(OUTPUT)].spef
 read_spef -corner SS [file rootname $::env(OUTPUT)].spef
 read_spef -corner FF [file rootname $::env(OUTPUT)].spef
+
+# Read the constraints again, so that the port budgets count from the register at the mean on the
+# new wires. With the reference register of the earlier wires, T37's summary read -10.0 ps of setup
+# where sign-off's order reads -5.1 ps.
+source $::env(FLOW_SCRIPTS)/flow_constraints.tcl
 summary "after"
 window_report "after" clk_core $port_registers $window
 report_check_types -max_slew -violators -corner SS
