@@ -400,3 +400,47 @@ are measured alike, and that the tap is legalized and its names are free.
      - T34's tree with the register on a branch and with bank 2's tap on
        leaf 179: both move the register to leaf 178; REL2's tree stage at
        a8bca70 (0 port registers off)
+
+Review of the late ECO's port window and the top's threshold-voltage ECO
+========================================================================
+
+The late ECO's port window step (delay buffers ahead of early clock leaves)
+and the top's threshold-voltage ECO with its hold check were reviewed by an
+engineer who had no part in them, with the requirements, the architecture and
+the sign-off command's description of the port budgets. The reviewer loaded
+REL2's timing ECO database and T37's late ECO database in sessions of their
+own. The search for port registers matched a search of the timing graph
+exactly (1,927 registers, none missing either way), none of those ports reaches
+a clock gate, bank or SRAM pin, the 34 chosen leaves are all driven by plain
+buffers, each buffer adds 17 to 21 ps at SS and 10 to 13 ps at FF (under the
+26 and 17 ps that the step allows), and the hold repair after the step brings
+the five endpoints that it took under 5 ps back to 13.6 ps or more. The 29
+swaps on T37 are delay cells and input buffers of readback paths only, with
+hold at TT unchanged (11.4 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 31 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - **D16** The late ECO reads the constraints once, on the timing ECO's
+       wires, and reports its result after the reroute against the reference
+       register chosen then, which stands 4.9 ps after the mean at SS on the
+       new wires. T37's log reads -10.0 ps of setup and +2.4 ps of hold at FF.
+       Timed as sign-off times it, the same database reads -5.1 ps and
+       +1.0 ps.
+     - medium
+     - The stage reads the constraints again after the new wires, ahead of
+       its last summary, and the records quote the figures timed in
+       sign-off's order.
+     - T40 (the figures in sign-off's order); the top's next late ECO
+   * - **D17** The top's threshold-voltage ECO as first written read the
+       constraints ahead of the wires, so it took T37's setup for -2.5 ps and
+       stopped after five swaps at a +3.0 ps that sign-off would not read.
+     - medium
+     - The stage reads the wires first (commit ba41ec2). It then makes 29
+       swaps and reads +3.6 ps.
+     - T40
