@@ -181,9 +181,11 @@ Target                          Stage
 ``make global-route-LEVEL``     global route and repair
 ``make route-LEVEL``            detailed route
 ``make final-LEVEL``            route ECO, timing ECO with a whole reroute, at
-                                the top a late ECO of long-wire slew and the
-                                last hold and setup mends with another whole
-                                reroute, threshold-voltage ECO, fill, final
+                                the top a late ECO (delay buffers ahead of the
+                                clock leaves of early port registers, long-wire
+                                slew, the last hold and setup mends) with
+                                another whole reroute, threshold-voltage ECO
+                                (with a hold check at the top), fill, final
                                 netlist and GDS
 ``make views-LEVEL``            hand-off views of the finished level
 ``make signoff``                every level built to GDS and views, then

@@ -20,25 +20,41 @@ filled and streamed to GDS, with hand-off views that are read back in their stag
   128 minutes with its release run, and its release run at commit a8bca70, whose bank inputs
   are the same, ends in SIGNOFF PASS with the release bars: setup met by 9.3 ps at SS, hold by
   4.7 ps at FF, 0.82% static IR drop, 48.2 mW, no DRC, LVS or route violation, nothing
-  pending. The earlier release run REL1 (commit d46fba4) also passed (+8.3 ps, +5.9 ps).
+  pending. The earlier release run REL1 (commit d46fba4) also passed (+8.3 ps, +5.9 ps), and
+  so did the bank of the release run REL3 (commit ba41ec2, built at 4 threads: +4.9 ps,
+  +4.7 ps).
 - **Top.** Not signed off. Its last whole run is the release run REL2 at commit a8bca70
   (`signoff run signoff/wcb_top.toml --release` after the bank's release run at the same
-  commit, against that bank): LVS, DRC, power, the grid, gate-level simulation,
-  crossings, equivalence, macros, corners and parasitics pass and so do routing, levels and the static IR drop (1.18% on VDD, 1.30% on VSS against 2.0%, on the grid of 742e22c; the ir and levels groups fail only on their pending rows, which no longer fail and are removed); it misses setup by 17.9 ps at SS
-  (37 endpoints, the readback input registers behind hold repair's delay cells), hold by
-  11.4 ps at FF (17 endpoints) and 1.3 ps at TT (1), and the slew limit at 5 pins (up to
-  339.7 ps at the host data ingress registers, at the end of 150 um wires that the timing ECO's
-  resizer judges by its own estimate). It also misses the port window at SS: 48 of 1,927 port registers stand more than 44.4 ps from the mean, up to -64.8 ps at the host data gate's registers, which the tree stage had put inside on its estimate of the clock wires (FF passes). Commit 4068bd4 adds a late ECO
-  stage for the top (buffers on long wires by their extracted slew, the last hold and setup
-  mends, a whole reroute); trial T37 ran it on REL2's layout (on its own extraction: 95 slew buffers, 43 hold delay cells, 86 delay cells made smaller; after its whole reroute no slew violation, hold +2.4 ps at FF, setup -10.0 ps at SS, and 2 route violations left), and no whole
-  run has read it yet. Each open item stands in [signoff/pending](signoff/pending) with its
-  figure and cause.
+  commit, against that bank). LVS, DRC, power, the grid, gate-level simulation, crossings,
+  equivalence, macros, corners, parasitics, routing, levels and the static IR drop (1.18% on
+  VDD and 1.30% on VSS against 2.0%) pass. It misses setup by 17.9 ps at SS (37 endpoints, the
+  readback input registers behind hold repair's delay cells), hold by 11.4 ps at FF (17
+  endpoints) and 1.3 ps at TT (1), the slew limit at 5 pins (up to 339.7 ps at the host data
+  ingress registers, at the end of 150 um wires that the timing ECO's resizer judges by its own
+  estimate) and the port window at SS (48 of 1,927 port registers more than 44.4 ps from the
+  mean, up to -64.8 ps at the host data gate's registers; FF passes).
+- **Top stages since REL2.** A late ECO on the routed top (commits 4068bd4, 8c31748 and ab7ece0)
+  first puts delay buffers ahead of the clock leaves whose port registers stand early on the
+  extracted wires (48 to 0 registers outside the window on REL2's layout, T39), then buffers
+  long wires by their extracted slew, mends the last hold misses and routes the level again in
+  whole. The routed clock runs up to 40 ps ahead of the tree stage's estimate at the host data
+  gate's leaves, and estimates on M5 or M4 come out worse (T38). The top's threshold-voltage ECO
+  (ba41ec2) then swaps the cells of the last setup misses to a faster flavour where hold keeps
+  3 ps: on T37's layout, which the late ECO of 4068bd4 left at -5.1 ps of setup and +1.0 ps of
+  hold at FF, it reads +3.6 ps (T40). Trial T42 ran both on REL2's layout at commit ab7ece0:
+  after the late ECO's whole reroute no port register stands outside the window (worst
+  -34.8 ps at SS, -28.1 ps at FF), no pin is over the slew limit, hold at FF is at 0.0 ps, and
+  setup misses by 6.7 ps at SS, which the threshold-voltage ECO takes to +3.0 ps. The router
+  left 9 violations at one spot beside the north edge, where an M5 strap's via stacks cross
+  the readback input registers. No sign-off run has read T42's layout.
+  Each open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 Layout figures come from the runs that the table names: the bank's from REL2 (its release run at
 commit a8bca70 on the layout that the flow of 0fb902d built), the top's from W11 (commit 6a82b6d),
 and the later top trials from the commits that their rows name. The bank's final and congestion
-pictures in runs/ are drawn from REL2's layout. Bench, coverage and mutant figures come from `make ci` on commit 1f81542; `make ci`
-passed again on commit 742e22c.
+pictures in runs/ are drawn from REL2's layout. Bench and coverage figures come from `make ci` on
+commit 1f81542 (`make ci` passed again on commit 742e22c), and the mutant figures from `signoff run
+--only bench,coverage,mutants` at both levels on commit 78b3278.
 
 ## RTL freeze
 
@@ -66,21 +82,21 @@ the top's in W11 on the RTL of 43dcd87; the change of d6e30e5 has had none.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +9.3 ps setup at SS, +4.7 ps hold at FF; top setup -17.9 ps at SS (37 endpoints, readback inputs), hold -11.4 ps at FF (17 endpoints) and -1.3 ps at TT (**open**); the late ECO of 4068bd4 reads -10.0 ps setup and +2.4 ps hold at FF on its own extraction of REL2's layout (T37) | runs REL2, T37 |
+| Core clock, func and bist | 888.9 ps | bank +9.3 ps setup at SS, +4.7 ps hold at FF; top setup -17.9 ps at SS (37 endpoints, readback inputs), hold -11.4 ps at FF (17 endpoints) and -1.3 ps at TT (**open**); after the late ECO of 4068bd4, -5.1 ps and +1.0 ps at FF in sign-off's order (T37), and +3.6 ps after the top's threshold-voltage ECO (T40), neither read by a whole run | runs REL2, T37, T40 |
 | Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path, now inside its region | runs R10, T25 |
 | Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, runs REL1, W11 |
 | RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, runs REL1, W11 |
 | Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 | bench `test=workload` |
 | Readback port to acknowledgment | at most 5 cycles | 5 | bench, top RTL |
 | Drain read to media data beat | at most 6 cycles | 3 to 4 | bench, top RTL |
-| BIST on all 25 macros | under 30,000 cycles, flags a forced bit | 10,243 cycles, flags bank 2 data SRAM 1 only | bench `test=bist`, `test=bist_fault` |
+| BIST on all 25 macros | under 30,000 cycles, flags a forced bit | 10,243 cycles; with bits forced in bank 0's mask, bank 1's tag and bank 2's data SRAM 1, flags those three only | bench `test=bist`, `test=bist_fault` |
 | Scan chains | at most 700 flops, one level and clock each | bank 16 chains of 511 or 512, top 15 of 464 or 465 on `clk_core` and 1 of 109 on `clk_fab` | [chain maps](doc/) |
 | Bank starting utilization | 53% | 52.9% | `make check-floorplan-wcb_bank` |
 | Outline at RTL freeze | bank at most 26,670 um2, top at most 174,105 um2 | 26,669 um2 and 174,102 um2 | runs REL1, W11 |
 | Channels between banks | at most 12 um | 10.08 um | `make floorplan-wcb_top`, run P9 |
 | Keep-out 30 x 30 um, 5 um halo, M1 to M7 | clear | clear at placement | `make check-floorplan-wcb_top` |
 | Routing layers | bank M1 to M6, top M1 to M7 | routed on those layers | runs REL1, W11 |
-| Detailed route violations | none | 0 at both levels after their ECO stages; T37's late ECO left 2 | runs REL2, T37 |
+| Detailed route violations | none | 0 at both levels after their ECO stages (REL2); the late ECO left 2 in T37 and stood at 1 after 53 iterations in T41, which was stopped; T42 left 9 at one spot beside the north edge (**open**) | runs REL2, T37, T41, T42 |
 | GDS and hand-off views | both levels | GDS of both filled levels; SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists, both abstracts, each read back in its stage; the pin order of both levels in `doc/` | runs REL1, W11 |
 | Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.18% on VDD, 1.30% on VSS with the channel rails fed (W11: 7.40% on VDD) | runs REL2, W11 |
 | Power at sign-off's corner | reported | bank 48.2 mW; top 224.3 mW with the four banks | run REL2 |
@@ -113,31 +129,34 @@ equivalence, macros, corners, parasitics and the constraints, and the top's view
 corners, SPEF, SDC, netlist and its own abstract) are built and read back.
 
 Open, each with a row in [signoff/pending](signoff/pending) where the
-sign-off command measures it. The top's last whole run is W11; the runs
+sign-off command measures it. The top's last whole run is REL2; the runs
 named below are trials of single stages since.
 
 - The top's setup (-17.9 ps at SS in REL2, 37 endpoints; W11 read -112.2 ps).
   The misses are the readback input registers behind the delay cells of hold
-  repair; the timing ECO's trim of those cells took the detailed route's
-  -48.4 ps to -17.9 ps, and the late ECO of 4068bd4 to -10.0 ps on its own
-  extraction (T37).
+  repair, whose R flavour costs twice its FF delay at SS. The late ECO of
+  4068bd4 took REL2's layout to -5.1 ps (T37, timed in sign-off's order), and
+  the top's threshold-voltage ECO with its hold check takes that to +3.6 ps
+  (T40). On T42's layout the two stages of ab7ece0 give -6.7 ps and then
+  +3.0 ps. No sign-off run has read either.
 - The top's hold (-11.4 ps at FF, 17 endpoints, and -1.3 ps at TT in REL2)
   and slew (5 pins over 320 ps at the host data ingress registers, up to
-  339.7 ps, at the end of 150 um wires that the timing ECO's resizer judges by
-  its own estimate, T36). The late ECO puts a buffer halfway along each such
-  wire on its extracted slew and mends the last hold misses: on REL2's layout
-  it leaves no slew violation and +2.4 ps of hold at FF, with 2 route
-  violations left (T37). No whole run has read it.
-- The top's port skew at SS (48 of 1,927 port registers over the 44.4 ps
-  window in REL2, up to -64.8 ps at the host data gate's registers; FF
-  passes). The tree stage put every port register inside on its M6 estimate
-  of the clock wires (REL2's tree stage: 0 off at SS and FF), the detailed
-  route's wires leave 9 off and the timing ECO's whole reroute 51 (the flow's
-  own count), all early: the short subtrees of the host data gate lose
-  against the long ones once the clock is routed on M4 to M7. Four attempts on
-  earlier port registers (T27, T31, a branch repeater, the host control tap
-  of 0fb902d) did not take this up; the estimate of the clock wires against
-  their route is the next cause to find.
+  339.7 ps). The late ECO buffers long wires on their extracted slew and mends
+  the last hold misses: on REL2's layout it left no slew violation and +1.0 ps
+  of hold at FF, with 2 route violations (T37), and in T42 no slew violation
+  and 0.0 ps of hold at FF. TT is not timed in the flow.
+- Route violations after the late ECO (9 in T42, 2 in T37), all at one spot
+  beside the north edge at x = 248.7 um, where an M5 strap of the core grid
+  and its via stacks cross the readback input registers. Two rounds of
+  rerouting the nets involved raised them from 3 to 9 (T42), so the spot
+  needs room around the strap, not more routing.
+- The top's port window at SS (48 of 1,927 port registers over 44.4 ps in
+  REL2, up to -64.8 ps at the host data gate's registers; FF passes). The tree
+  stage balances on an estimate of the clock wires that the route beats by up
+  to 40 ps on the host data gate's leaves (T38), so the late ECO now measures
+  the port registers on the extracted wires and delays the early leaves (T39:
+  35 buffers, 0 outside on the wires read). After the late ECO's whole reroute
+  none is outside at SS or FF (T42), which no sign-off run has read yet.
 - Two gates of the media write drive nothing: synthesis kept the nets
   ``line_if_ready`` and ``line_if_waiting`` as asked but copied their logic
   into their one reader (T34's views). Their keep can go in the next RTL
@@ -152,24 +171,27 @@ named below are trials of single stages since.
   from a clean checkout and an empty build folder, commit a8bca70) signed off
   the bank and ended in SIGNOFF FAIL at the top (slack, clocks, electrical), so
   release 1.0 is not made and the design is not signed off. Its flat timing
-  and own checks were stopped before they ended, to land the work.
+  and own checks were stopped before they ended, to land the work. The release
+  run REL3 began at commit ba41ec2 in a clean checkout: its bank's release run
+  ends in SIGNOFF PASS (+4.9 ps setup at SS, +4.7 ps hold at FF), and its top
+  was paused in global placement to leave the machine to trial T42.
 
-Mutants that survive the bench (`make ci`, commit 1f81542), with the reason
-where one is known: at the top, the BIST's down-element address order (the
-SRAM models force a bit on every read, which the up elements already find),
-the drain queue's empty flag stuck at 1 (every entry also keeps a SEALED way,
-so the buffer never reads empty), a hold-path bit of the readback CRC's stage
-register (read only in the cycle after it loads), the early reset term of
-``media_wr_seal`` stuck at 0 (drawn since the media write change; the same
-edge clears ``media_wr_valid``, and nothing reads the seal flag without it, so
-no port shows the difference), and, among the control mutants, bank 3's
-write-back FIFO empty flag stuck at 1, which is not yet analysed. In the bank:
-a clock gate's clock inverted on one input-queue entry (the entry is never
-read on the edge it is written), two tag-stage compare bits, the arbiter's
-release flag stuck at 1, the BIST LFSR's update condition and the control
-block's idle flag stuck at 1, which no directed case has yet reached. Both
-levels meet the mutant bars (top 26 of 30 and 19 of 20 in control logic, bank
-27 of 30 and 17 of 20).
+Commit 78b3278 answers five of the surviving mutants with stronger bench runs
+(`bist_fault` now forces a bit in three macros of three banks, and `core_reset`,
+`same_line`, `conflict` and the sweep walk of `drain_all` check more). With it,
+`signoff run --only bench,coverage,mutants` catches 28 of 30 mutants and 19 of
+20 in control logic at the top (was 26 and 19), and 29 of 30 and 18 of 20 in the
+bank (was 27 and 17). The six that survive change no port that the bench can
+reach, as far as the RTL has been worked through by hand (none has a proof):
+
+| Level | Mutant | Why no port shows it |
+|---|---|---|
+| top | drain queue `empty` stuck at 1 | read only through `buffer_idle`, which also needs every bank's flush-empty flag, and a bank holds a live way for every entry in the queue |
+| top | hold-path bit 46 of the readback CRC's stage register | the stage register holds a value only in cycles where `crc_valid` is low, and the one flop that reads it then is read only with `release_valid`, also low |
+| top | bank 3's write-back FIFO `fifo_empty` stuck at 1 | read only through the bank's `idle`, and the bank counts the way of every FIFO entry as live until the entry has left |
+| bank | clock inverted on input-queue entry 0's gate | the entry loads the same data half a cycle early, and nothing selects it on the following edge |
+| bank | arbiter's `release_written` stuck at 1 | a waiting merge retries without a release and waits again, which only takes slots; the specification sets no cycle count for a sweep that would show it |
+| bank | BIST LFSR update condition inverted | the background stays at its seed, and both write and compare data come from it, so fault-free macros pass and a stuck bit is found with any background |
 
 ## Use
 
@@ -190,8 +212,10 @@ Other targets: `make place-LEVEL` (through detailed placement),
 `make route-estimate-LEVEL`, `make cts-LEVEL`, `make global-route-LEVEL`,
 `make route-LEVEL` (detailed route), `make final-LEVEL` (the route ECO of
 the last violations, the timing ECO on the extracted wires with a whole
-reroute, at the top a late ECO of long-wire slew and the last hold and setup misses with another
-whole reroute, the threshold-voltage ECO of the last setup misses, fill and GDS), `make views-LEVEL` (the hand-off views of a
+reroute, at the top a late ECO that delays the clock leaves of early port registers, buffers
+long wires by their extracted slew and mends the last hold and setup misses, with another whole
+reroute, the threshold-voltage ECO of the last setup misses, at the top with a hold check, fill
+and GDS), `make views-LEVEL` (the hand-off views of a
 finished level, one session a corner: SPEF and Liberty at SS, TT and FF, the
 netlist, the GDS, plain SDC of each mode and the level's abstract, each read
 back by OpenROAD or OpenSTA), `make pin-order` (the pin order of both levels
