@@ -46,7 +46,10 @@ filled and streamed to GDS, with hand-off views that are read back in their stag
   -34.8 ps at SS, -28.1 ps at FF), no pin is over the slew limit, hold at FF is at 0.0 ps, and
   setup misses by 6.7 ps at SS, which the threshold-voltage ECO takes to +3.0 ps. The router
   left 9 violations at one spot beside the north edge, where an M5 strap's via stacks cross
-  the readback input registers. No sign-off run has read T42's layout.
+  the readback input registers. On T42's final layout the sign-off command's slack and
+  electrical groups (`--only slack,clocks,electrical`) find nothing failing but their pending
+  rows: setup +3.1 ps at SS, hold +0.3 ps at FF and +12.0 ps at TT, no slew pin over. No whole
+  sign-off run has read T42's layout.
   Each open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 Layout figures come from the runs that the table names: the bank's from REL2 (its release run at
@@ -140,7 +143,9 @@ named below are trials of single stages since.
   4068bd4 took REL2's layout to -5.1 ps (T37, timed in sign-off's order), and
   the top's threshold-voltage ECO with its hold check takes that to +3.6 ps
   (T40). On T42's layout the two stages of ab7ece0 give -6.7 ps and then
-  +3.0 ps. No sign-off run has read either.
+  +3.0 ps, and sign-off's slack group reads +3.1 ps at SS, +0.3 ps of hold at
+  FF and +12.0 ps at TT there, with nothing failing but the pending row. No
+  whole sign-off run has read it.
 - The top's hold (-11.4 ps at FF, 17 endpoints, and -1.3 ps at TT in REL2)
   and slew (5 pins over 320 ps at the host data ingress registers, up to
   339.7 ps). The late ECO buffers long wires on their extracted slew and mends
