@@ -5,6 +5,7 @@
 # their hold delay cells beside the north edge, where the cells fill 92 to 99% of each 2 um by 3 um
 # tile (T42's late ECO database). Rerouting the same nets in place took T42 from 3 to 7 to 9
 # violations. With the cells moved, the router has the tracks beside the via stacks to itself.
+# The routed level carries each net's guides, which the detailed router reads.
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 read_db $::env(INPUT)
@@ -89,7 +90,6 @@ summary "before"
 set margin [expr {round($::env(ROOM_MARGIN) * $unit)}]
 for {set round 1} {$round <= $::env(ROOM_ROUNDS) && [llength $violations]} {incr round} {
   set reach [expr {$round * $margin}]
-  global_route -start_incremental
 
   # A hard placement blockage over each box, and the cells in it free to move
   set blockages {}
@@ -170,13 +170,14 @@ for {set round 1} {$round <= $::env(ROOM_ROUNDS) && [llength $violations]} {incr
   puts [format "room eco: round %d: %d violations, boxes widened by %.2f um, %d of %d cells moved (farthest %.2f um), %d nets routed again" \
     $round [llength $violations] [expr {$reach / double($unit)}] $moved [llength $moving] $farthest [dict size $nets]]
 
-  # Route those nets again
+  # Route those nets again on the guides that the database keeps. With the incremental global router between the move and the route (its
+  # -start_incremental and -end_incremental on a fresh session), T42's first round ended the
+  # router's first iteration at 5,442 violations on M1 to M7 (T43), and was stopped.
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
   route_eco $block $::env(DRC_REPORT) [list -droute_end_iter $::env(ECO_ITERATIONS)]
   set violations [read_violations $::env(DRC_REPORT)]
   puts "room eco: round $round: [llength $violations] route violations left"
