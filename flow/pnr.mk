@@ -87,7 +87,7 @@ openroad_python = $(OPENROAD) -python -no_splash -exit -threads $(THREADS)
 # Keep every stage's database for the next run and for inspection
 .NOTINTERMEDIATE: build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/scan.odb \
   build/%/placed.odb build/%/scan_chains.txt build/%/reports/route_estimate.rpt build/%/cts.odb \
-  build/%/global_route.odb build/%/routed.odb build/%/eco.odb build/%/timing_eco.odb build/wcb_top/late_eco.odb build/wcb_top/room_eco.odb build/%/vt_eco.odb build/%/final.odb build/%/final.def build/%/final.v build/%/views/done
+  build/%/global_route.odb build/%/routed.odb build/%/eco.odb build/%/timing_eco.odb build/wcb_top/late_eco.odb build/%/vt_eco.odb build/%/final.odb build/%/final.def build/%/final.v build/%/views/done
 
 $(PNR_LEVELS:%=floorplan-%): floorplan-%: build/%/floorplan.odb
 $(PNR_LEVELS:%=pdn-%): pdn-%: build/%/pdn.odb
@@ -247,31 +247,27 @@ wcb_top_LATE_HOLD_MARGIN := 5
 wcb_top_WINDOW_PORTS := host_* ack_* media_*
 wcb_top_WINDOW_MARGIN := 8
 wcb_top_WINDOW_SETUP_MARGIN := 5
+# Before the whole route, logic cells with 20 ps of setup slack or more move out of each 5 um tile
+# that is more than 85% full until it is at 75%, in up to three passes. On T42's late ECO database
+# 53 tiles were above 85%, most in the readback input band beside the north edge where its route
+# violations stood; the step left 6 (1,833 cells moved, 9.5 um on average).
 wcb_top_LATE_ROUTE_ITERATIONS := 30
+wcb_top_THIN_SIDE := 5
+wcb_top_THIN_LIMIT := 0.85
+wcb_top_THIN_TARGET := 0.75
+wcb_top_THIN_SLACK := 20
 build/wcb_top/late_eco.odb: build/wcb_top/timing_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
-    $(PNR_SCRIPTS)/late_eco.tcl $(PNR_SCRIPTS)/port_window.tcl $(PNR_SCRIPTS)/eco_common.tcl $(STAGE_SCRIPTS)
+    $(PNR_SCRIPTS)/late_eco.tcl $(PNR_SCRIPTS)/port_window.tcl $(PNR_SCRIPTS)/thin.tcl $(PNR_SCRIPTS)/eco_common.tcl \
+    $(STAGE_SCRIPTS)
 	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/timing_eco.spef \
 	  DRC_REPORT=build/wcb_top/reports/late_eco_drc.rpt SLEW_LIMIT=$(wcb_top_SLEW_LIMIT) \
 	  SLEW_SHARE=$(wcb_top_SLEW_SHARE) SLEW_LENGTH=$(wcb_top_SLEW_LENGTH) ECO_HOLD_MARGIN=$(wcb_top_LATE_HOLD_MARGIN) \
 	  WINDOW_PORTS="$(wcb_top_WINDOW_PORTS)" WINDOW_MARGIN=$(wcb_top_WINDOW_MARGIN) \
 	  WINDOW_SETUP_MARGIN=$(wcb_top_WINDOW_SETUP_MARGIN) \
 	  ROUTE_ITERATIONS=$(wcb_top_LATE_ROUTE_ITERATIONS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
+	  THIN_SIDE=$(wcb_top_THIN_SIDE) THIN_LIMIT=$(wcb_top_THIN_LIMIT) THIN_TARGET=$(wcb_top_THIN_TARGET) \
+	  THIN_SLACK=$(wcb_top_THIN_SLACK) \
 	  $(openroad_tcl) -log build/wcb_top/logs/late_eco.log $(PNR_SCRIPTS)/late_eco.tcl
-
-# Room ECO of the top's last route violations: the cells in a box around each violation that the
-# late ECO's route left move out of it, and their nets and the violation's nets are routed again, in
-# up to three rounds that widen the box by 1 um each. T42's 9 violations stood at one spot in the
-# band of readback input registers beside the north edge, 92 to 99% full, where rerouting the same
-# nets in place made them more.
-wcb_top_ROOM_MARGIN := 1.0
-wcb_top_ROOM_ROUNDS := 3
-wcb_top_ROOM_ITERATIONS := 10
-build/wcb_top/room_eco.odb: build/wcb_top/late_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
-    $(PNR_SCRIPTS)/room_eco.tcl $(PNR_SCRIPTS)/eco_common.tcl $(STAGE_SCRIPTS)
-	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/late_eco.spef \
-	  DRC_IN=build/wcb_top/reports/late_eco_drc.rpt DRC_REPORT=build/wcb_top/reports/room_eco_drc.rpt \
-	  ROOM_MARGIN=$(wcb_top_ROOM_MARGIN) ROOM_ROUNDS=$(wcb_top_ROOM_ROUNDS) ECO_ITERATIONS=$(wcb_top_ROOM_ITERATIONS) \
-	  $(openroad_tcl) -log build/wcb_top/logs/room_eco.log $(PNR_SCRIPTS)/room_eco.tcl
 
 # Threshold-voltage ECO of the last setup misses: the cells of each path within the level's margin
 # move to a faster flavour of the same layout, which changes no wire. The bank's second timing ECO
@@ -282,15 +278,15 @@ build/%/vt_eco.odb: build/%/timing_eco.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(
 	  VT_MARGIN=$($*_VT_MARGIN) \
 	  $(openroad_tcl) -log build/$*/logs/vt_eco.log $(PNR_SCRIPTS)/vt_eco.tcl
 
-# The top's follows its late and room ECOs, and keeps the hold margin at each swap: its last setup
-# misses are the readback inputs, whose hold delay cells the bank's form of the stage would swap
-# unchecked. On T37's late ECO database 29 swaps (HB4 delay cells to L, input buffers to SL) took setup from
+# The top's follows its late ECO, and keeps the hold margin at each swap: its last setup misses are
+# the readback inputs, whose hold delay cells the bank's form of the stage would swap unchecked. On
+# T37's late ECO database 29 swaps (HB4 delay cells to L, input buffers to SL) took setup from
 # -5.1 ps to +3.6 ps at SS with hold unchanged at +1.0 ps at FF.
 wcb_top_VT_MARGIN := 3
 wcb_top_VT_HOLD_MARGIN := 3
-build/wcb_top/vt_eco.odb: build/wcb_top/room_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
+build/wcb_top/vt_eco.odb: build/wcb_top/late_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
     $(PNR_SCRIPTS)/vt_hold_eco.tcl $(STAGE_SCRIPTS)
-	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/room_eco.spef \
+	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/late_eco.spef \
 	  VT_MARGIN=$(wcb_top_VT_MARGIN) VT_HOLD_MARGIN=$(wcb_top_VT_HOLD_MARGIN) \
 	  $(openroad_tcl) -log build/wcb_top/logs/vt_eco.log $(PNR_SCRIPTS)/vt_hold_eco.tcl
 

@@ -1,10 +1,11 @@
 # Late ECO of the routed top on the timing ECO's extracted wires: delay buffers ahead of the clock
 # leaves whose port registers stand early, a buffer halfway along each long wire whose slew nears
 # the limit, delay cells on the last hold misses and smaller delay cells on the last setup misses,
-# then the level routed again in whole
+# cells with slack to spare moved out of the fullest tiles, then the level routed again in whole
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 source $::env(FLOW_SCRIPTS)/port_window.tcl
+source $::env(FLOW_SCRIPTS)/thin.tcl
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -177,6 +178,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Room for the whole route in the tiles that are fullest, the readback input band beside the north
+# edge above all
+set thinned [thin_tiles $block $::env(THIN_SIDE) $::env(THIN_LIMIT) $::env(THIN_TARGET) $::env(THIN_SLACK)]
+
 # Count what the ECO changed
 set pins_after [net_pins]
 set changed 0
@@ -229,7 +234,7 @@ proc late_route {iterations} {
 }
 
 # Keep the routed level where the ECO found nothing to change
-if {$changed == 0 && $resized == 0} {
+if {$changed == 0 && $resized == 0 && $thinned == 0} {
   puts "late eco: nothing changed, the routed level is kept"
   file copy -force $::env(SPEF) [file rootname $::env(OUTPUT)].spef
   write_db $::env(OUTPUT)
