@@ -247,15 +247,16 @@ wcb_top_LATE_HOLD_MARGIN := 5
 wcb_top_WINDOW_PORTS := host_* ack_* media_*
 wcb_top_WINDOW_MARGIN := 8
 wcb_top_WINDOW_SETUP_MARGIN := 5
-# Before the whole route, logic cells with 20 ps of setup slack or more move out of each 5 um tile
-# that is more than 85% full until it is at 75%, in up to three passes. On T42's late ECO database
-# 53 tiles were above 85%, most in the readback input band beside the north edge where its route
-# violations stood; the step left 6 (1,833 cells moved, 9.5 um on average).
+# Before the whole route, logic cells with 60 ps of setup slack or more move out of each 5 um tile
+# that is more than 85% full until it is at 75%, one cell at most on the worst path to each
+# endpoint, in up to three passes. On REL2's timing ECO database 53 tiles were above 85%, most in
+# the readback input band beside the north edge where T42's route violations stood; 22 stay, the
+# band's top rows among them (1,221 cells moved, 7.5 um on average).
 wcb_top_LATE_ROUTE_ITERATIONS := 30
 wcb_top_THIN_SIDE := 5
 wcb_top_THIN_LIMIT := 0.85
 wcb_top_THIN_TARGET := 0.75
-wcb_top_THIN_SLACK := 20
+wcb_top_THIN_SLACK := 60
 build/wcb_top/late_eco.odb: build/wcb_top/timing_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
     $(PNR_SCRIPTS)/late_eco.tcl $(PNR_SCRIPTS)/port_window.tcl $(PNR_SCRIPTS)/thin.tcl $(PNR_SCRIPTS)/eco_common.tcl \
     $(STAGE_SCRIPTS)

@@ -7,9 +7,8 @@
 # out of each tile that is fuller than a limit, into the nearest tiles with room, until the tile is
 # down to a target, before the level is routed.
 
-# Cell area and row area in square tiles of the given side, keyed by column and row of the tile
-proc tile_fill {block side} {
-  set fill [dict create]
+# Row area in square tiles of the given side, keyed by column and row of the tile
+proc tile_rows {block side} {
   set rows [dict create]
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -21,6 +20,12 @@ proc tile_fill {block side} {
       }
     }
   }
+  return $rows
+}
+
+# Cell area over row area in each tile that has rows
+proc tile_fill {block side rows} {
+  set fill [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
@@ -61,18 +66,34 @@ proc output_slack {inst} {
   return $worst
 }
 
+# Endpoint of the worst setup path through a cell's outputs, or nothing for an unconstrained cell
+proc worst_endpoint {inst} {
+  set pins [get_pins -quiet -of_objects [sta::find_instance [$inst getName]] -filter "direction == output"]
+  if {![llength $pins]} {
+    return ""
+  }
+  set paths [find_timing_paths -through $pins -path_delay max -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_full_name [[lindex $paths 0] pin]]
+}
+
 # Move logic cells with at least the given setup slack (ps) out of every tile filled above the
-# limit, the ones with the most slack first, until the tile is at the target. Registers, clock
-# cells and fixed cells stay. The moved cells go to tiles below the target, in up to three passes:
+# limit, the ones with the most slack first, until the tile is at the target, and at most one cell
+# on the worst path to each endpoint. A delay cell moved 10 to 21 um cost 24 to 43 ps on the
+# placement estimate of REL2's timing ECO database. Registers, clock cells and fixed cells stay. The moved cells go to tiles below the target, in up to three passes:
 # a tile that the moves fill above the limit is thinned in the next, and no cell goes back to a
 # tile that was above the target. Returns the number of cells moved.
 proc thin_tiles {block side_um limit target slack_margin} {
   set unit [$block getDbUnitsPerMicron]
   set side [expr {round($side_um * $unit)}]
-  set fill [tile_fill $block $side]
+  set rows [tile_rows $block $side]
+  set fill [tile_fill $block $side $rows]
   set first_fill $fill
   set blocked [dict create]
   set moved [dict create]
+  set endpoints [dict create]
   set passes 0
   for {set pass 1} {$pass <= 3} {incr pass} {
     set full {}
@@ -113,9 +134,8 @@ proc thin_tiles {block side_um limit target slack_margin} {
       }
     }
     set moving {}
-    set row_area [expr {double($side) * $side}]
     foreach tile $full {
-      set excess [expr {([dict get $fill $tile] - $target) * $row_area}]
+      set excess [expr {([dict get $fill $tile] - $target) * [dict get $rows $tile]}]
       set ranked {}
       if {[dict exists $candidates $tile]} {
         foreach inst [dict get $candidates $tile] {
@@ -130,6 +150,11 @@ proc thin_tiles {block side_um limit target slack_margin} {
           break
         }
         set inst [lindex $entry 1]
+        set endpoint [worst_endpoint $inst]
+        if {$endpoint ne "" && [dict exists $endpoints $endpoint]} {
+          continue
+        }
+        dict set endpoints $endpoint 1
         set box [$inst getBBox]
         set excess [expr {$excess - double([$box getDX]) * [$box getDY]}]
         lappend moving $inst
@@ -172,7 +197,7 @@ proc thin_tiles {block side_um limit target slack_margin} {
         error "thin: [$inst getName] is still in a blocked tile after legalization"
       }
     }
-    set fill [tile_fill $block $side]
+    set fill [tile_fill $block $side $rows]
     puts "thin: pass $pass: [llength $full] tiles above [expr {round($limit * 100)}]%, [llength $moving] cells moved"
   }
   check_placement -verbose
