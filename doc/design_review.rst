@@ -444,3 +444,45 @@ hold at TT unchanged (11.4 ps).
      - The stage reads the wires first (commit ba41ec2). It then makes 29
        swaps and reads +3.6 ps.
      - T40
+
+Review of the late ECO's tile thinning
+======================================
+
+The step that moves logic cells out of the fullest tiles ahead of the late
+ECO's whole route was reviewed apart from its writing, on a copy of REL2's
+timing ECO database after the late ECO's own cell changes. The step found
+exactly the tiles that the flow's run reported (53 above 85%). Every clock
+net (1,508, all of clock type) and every clock cell (2,106, the late ECO's 35
+delay buffers among them) was excluded, as were every register, clock gate,
+latch, tap and dont-touch cell. The placement status of every cell was the
+same after the step as before it, each instance name with a bus bit or a
+dollar sign resolved in the timer, and the 55 unconstrained cells that moved
+are scan enable buffers on its false path. Hold on the placement estimate
+stayed positive on every moved cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 31 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - **D18** A cell moved on its own slack of 20 ps or more, with no
+       allowance for the move or for other moved cells on the same path. 17
+       endpoints had two or three moved cells on their worst path (three on
+       ``u_readback.input_addr[12]``, each at 32.9 ps), and a delay cell moved
+       10 to 21 um cost 24 to 43 ps on the placement estimate, which took 31
+       output pins below zero (``hold17295``, 38.0 ps before, -27.1 ps
+       after).
+     - high
+     - At most one moved cell on the worst path to each endpoint, and 60 ps
+       of setup slack (commit 3b64997): 1,221 cells move, against 1,788.
+     - T45
+   * - **D19** The excess of a tile was counted from the whole tile, while
+       the top row of tiles holds only two cell rows (2.6 of 25 um2), so
+       every eligible cell of the readback band's top moved (tile at 31, 83:
+       1.31 um2 moved where 0.66 um2 was over).
+     - low
+     - The excess counts from the tile's own row area (commit 3b64997).
+     - T45
