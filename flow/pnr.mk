@@ -229,13 +229,15 @@ build/wcb_top/timing_eco.odb: $(PNR_SCRIPTS)/clock_report.tcl
 # Late ECO of the top on the timing ECO's extracted wires, then a whole route again: a buffer
 # halfway along each wire of 60 um or more whose slew at SS reaches 85% of the cells'
 # 320 ps limit, then delay cells on the last hold misses and smaller delay cells on the last setup
-# misses, at a 5 ps hold margin. The timing ECO's resizer judged the wires from the host data input
+# misses, at an 8 ps hold margin. The timing ECO's resizer judged the wires from the host data input
 # buffers to the ingress registers, up to 150 um, by its own estimate and left them at 368 ps
-# (T34) and 415 ps (W11). The bank's release runs read no slew miss after their timing ECO.
+# (T34) and 415 ps (W11). The bank's release runs read no slew miss after their timing ECO. The
+# whole route after the repair took hold at FF from the 5 ps margin to 0.0 ps in T42 and to -2.1 ps
+# in T45, on the host data inputs and scan inputs.
 wcb_top_SLEW_LIMIT := 320
 wcb_top_SLEW_SHARE := 0.85
 wcb_top_SLEW_LENGTH := 60
-wcb_top_LATE_HOLD_MARGIN := 5
+wcb_top_LATE_HOLD_MARGIN := 8
 # Before these, delay buffers ahead of the clock leaves whose registers on the host, acknowledgment
 # and media port paths stand more than the window (5% of the period) less 8 ps ahead of the mean at
 # SS or FF, where the paths that those registers launch keep the buffer's delay and 5 ps. On REL2's
@@ -247,9 +249,9 @@ wcb_top_LATE_HOLD_MARGIN := 5
 wcb_top_WINDOW_PORTS := host_* ack_* media_*
 wcb_top_WINDOW_MARGIN := 8
 wcb_top_WINDOW_SETUP_MARGIN := 5
-# Before the whole route, logic cells with 60 ps of setup slack or more move out of each 5 um tile
-# that is more than 85% full until it is at 75%, one cell at most on the worst path to each
-# endpoint, in up to three passes. On REL2's timing ECO database 53 tiles were above 85%, most in
+# Before the whole route, logic cells with 60 ps of setup slack and 10 ps of hold slack or more
+# move out of each 5 um tile that is more than 85% full until it is at 75%, one cell at most on the
+# worst path to each endpoint, in up to three passes. On REL2's timing ECO database 53 tiles were above 85%, most in
 # the readback input band beside the north edge where T42's route violations stood; 22 stay, the
 # band's top rows among them (1,221 cells moved, 7.5 um on average).
 wcb_top_LATE_ROUTE_ITERATIONS := 30
@@ -257,6 +259,7 @@ wcb_top_THIN_SIDE := 5
 wcb_top_THIN_LIMIT := 0.85
 wcb_top_THIN_TARGET := 0.75
 wcb_top_THIN_SLACK := 60
+wcb_top_THIN_HOLD := 10
 build/wcb_top/late_eco.odb: build/wcb_top/timing_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
     $(PNR_SCRIPTS)/late_eco.tcl $(PNR_SCRIPTS)/port_window.tcl $(PNR_SCRIPTS)/thin.tcl $(PNR_SCRIPTS)/eco_common.tcl \
     $(STAGE_SCRIPTS)
@@ -267,7 +270,7 @@ build/wcb_top/late_eco.odb: build/wcb_top/timing_eco.odb flow/sdc/wcb_top_func.s
 	  WINDOW_SETUP_MARGIN=$(wcb_top_WINDOW_SETUP_MARGIN) \
 	  ROUTE_ITERATIONS=$(wcb_top_LATE_ROUTE_ITERATIONS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	  THIN_SIDE=$(wcb_top_THIN_SIDE) THIN_LIMIT=$(wcb_top_THIN_LIMIT) THIN_TARGET=$(wcb_top_THIN_TARGET) \
-	  THIN_SLACK=$(wcb_top_THIN_SLACK) \
+	  THIN_SLACK=$(wcb_top_THIN_SLACK) THIN_HOLD=$(wcb_top_THIN_HOLD) \
 	  $(openroad_tcl) -log build/wcb_top/logs/late_eco.log $(PNR_SCRIPTS)/late_eco.tcl
 
 # Threshold-voltage ECO of the last setup misses: the cells of each path within the level's margin

@@ -180,7 +180,8 @@ check_placement -verbose
 
 # Room for the whole route in the tiles that are fullest, the readback input band beside the north
 # edge above all
-set thinned [thin_tiles $block $::env(THIN_SIDE) $::env(THIN_LIMIT) $::env(THIN_TARGET) $::env(THIN_SLACK)]
+set thinned [thin_tiles $block $::env(THIN_SIDE) $::env(THIN_LIMIT) $::env(THIN_TARGET) $::env(THIN_SLACK) \
+  $::env(THIN_HOLD)]
 
 # Count what the ECO changed
 set pins_after [net_pins]

@@ -48,18 +48,18 @@ proc tile_fill {block side rows} {
   return $result
 }
 
-# Worst setup slack at a cell's output pins, in ps: an unconstrained pin counts as 1e30, and a cell
-# that the timer does not find as -1e30, so that it stays. The look-up goes by the instance, since a
-# name with a bus bit reads as a pattern in get_cells.
-proc output_slack {inst} {
+# Worst slack of the given kind (slack_max or slack_min) at a cell's output pins, in ps, or nothing
+# where no output is timed. The look-up goes by the instance, since a name with a bus bit reads as a
+# pattern in get_cells.
+proc output_slack {inst property} {
   set sta_inst [sta::find_instance [$inst getName]]
   if {$sta_inst eq "NULL" || $sta_inst eq ""} {
-    return -1e30
+    return ""
   }
-  set worst 1e30
+  set worst ""
   foreach pin [get_pins -quiet -of_objects $sta_inst -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} {
       set worst $slack
     }
   }
@@ -82,10 +82,13 @@ proc worst_endpoint {inst} {
 # Move logic cells with at least the given setup slack (ps) out of every tile filled above the
 # limit, the ones with the most slack first, until the tile is at the target, and at most one cell
 # on the worst path to each endpoint. A delay cell moved 10 to 21 um cost 24 to 43 ps on the
-# placement estimate of REL2's timing ECO database. Registers, clock cells and fixed cells stay. The moved cells go to tiles below the target, in up to three passes:
+# placement estimate of REL2's timing ECO database. Registers, clock cells, fixed cells, cells
+# within the hold margin and untimed cells stay: the scan enable's repeaters, which only the false
+# path times, moved in T45 and left 61 scan enable pins of the readback registers over the slew
+# limit, and the host data inputs' hold cells missed hold by 2.1 ps at FF after the route. The moved cells go to tiles below the target, in up to three passes:
 # a tile that the moves fill above the limit is thinned in the next, and no cell goes back to a
 # tile that was above the target. Returns the number of cells moved.
-proc thin_tiles {block side_um limit target slack_margin} {
+proc thin_tiles {block side_um limit target slack_margin hold_margin} {
   set unit [$block getDbUnitsPerMicron]
   set side [expr {round($side_um * $unit)}]
   set rows [tile_rows $block $side]
@@ -139,8 +142,9 @@ proc thin_tiles {block side_um limit target slack_margin} {
       set ranked {}
       if {[dict exists $candidates $tile]} {
         foreach inst [dict get $candidates $tile] {
-          set slack [output_slack $inst]
-          if {$slack >= $slack_margin} {
+          set slack [output_slack $inst slack_max]
+          set hold [output_slack $inst slack_min]
+          if {$slack ne "" && $slack >= $slack_margin && ($hold eq "" || $hold >= $hold_margin)} {
             lappend ranked [list $slack $inst]
           }
         }
