@@ -220,8 +220,8 @@ Other targets: `make place-LEVEL` (through detailed placement),
 `make route-LEVEL` (detailed route), `make final-LEVEL` (the route ECO of
 the last violations, the timing ECO on the extracted wires with a whole
 reroute, at the top a late ECO that delays the clock leaves of early port registers, buffers
-long wires by their extracted slew and mends the last hold and setup misses, with another whole
-reroute, the threshold-voltage ECO of the last setup misses, at the top with a hold check, fill
+long wires by their extracted slew, mends the last hold and setup misses and moves logic cells
+with slack to spare out of the fullest tiles, with another whole reroute, the threshold-voltage ECO of the last setup misses, at the top with a hold check, fill
 and GDS), `make views-LEVEL` (the hand-off views of a
 finished level, one session a corner: SPEF and Liberty at SS, TT and FF, the
 netlist, the GDS, plain SDC of each mode and the level's abstract, each read
