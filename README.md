@@ -22,7 +22,7 @@ filled and streamed to GDS, with hand-off views that are read back in their stag
   4.7 ps at FF, 0.82% static IR drop, 48.2 mW, no DRC, LVS or route violation, nothing
   pending. The earlier release run REL1 (commit d46fba4) also passed (+8.3 ps, +5.9 ps), and
   so did the bank of the release run REL3 (commit ba41ec2, built at 4 threads: +4.9 ps,
-  +4.7 ps).
+  +4.7 ps), whose release run passed again at commit df070d3 with the same figures.
 - **Top.** Not signed off. Its last whole run is the release run REL2 at commit a8bca70
   (`signoff run signoff/wcb_top.toml --release` after the bank's release run at the same
   commit, against that bank). LVS, DRC, power, the grid, gate-level simulation, crossings,
@@ -48,8 +48,18 @@ filled and streamed to GDS, with hand-off views that are read back in their stag
   left 9 violations at one spot beside the north edge, where an M5 strap's via stacks cross
   the readback input registers. On T42's final layout the sign-off command's slack and
   electrical groups (`--only slack,clocks,electrical`) find nothing failing but their pending
-  rows: setup +3.1 ps at SS, hold +0.3 ps at FF and +12.0 ps at TT, no slew pin over. No whole
-  sign-off run has read T42's layout.
+  rows: setup +3.1 ps at SS, hold +0.3 ps at FF and +12.0 ps at TT, no slew pin over.
+- **The route spot's cause.** The band of readback input registers and their hold delay cells
+  beside the north edge fills 92 to 105% of its rows (T43's probe), so moving the cells of a
+  violation's box into their neighbours moved the violations with them (T43). The late ECO now
+  moves logic cells with slack to spare out of every 5 um tile over 85% full before its whole
+  route (commits f5ea75d, 3b64997 and 73953cc, after a review of the step, rows D18 and D19).
+  With it the whole route of T45 ended with no violation, but the moves of scan enable
+  repeaters left 61 pins over the slew limit; T46 keeps untimed and hold-critical cells in
+  place, which clears the slew misses and keeps the port window, and ends with setup +0.9 ps
+  at SS after the threshold-voltage ECO, hold -2.0 ps at FF on two scan inputs whose clocks
+  the route moved, and 1 route violation at the next strap east (3 after two rounds on its
+  nets).
   Each open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 Layout figures come from the runs that the table names: the bank's from REL2 (its release run at
@@ -87,7 +97,7 @@ the top's in W11 on the RTL of 43dcd87; the change of d6e30e5 has had none.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +9.3 ps setup at SS, +4.7 ps hold at FF; top setup -17.9 ps at SS (37 endpoints, readback inputs), hold -11.4 ps at FF (17 endpoints) and -1.3 ps at TT (**open**); after the late ECO of 4068bd4, -5.1 ps and +1.0 ps at FF in sign-off's order (T37), and +3.6 ps after the top's threshold-voltage ECO (T40), neither read by a whole run | runs REL2, T37, T40 |
+| Core clock, func and bist | 888.9 ps | bank +9.3 ps setup at SS, +4.7 ps hold at FF; top setup -17.9 ps at SS (37 endpoints, readback inputs), hold -11.4 ps at FF (17 endpoints) and -1.3 ps at TT (**open**); after the late ECO of 4068bd4, -5.1 ps and +1.0 ps at FF in sign-off's order (T37), and +3.6 ps after the top's threshold-voltage ECO (T40), neither read by a whole run; T46 reads +0.9 ps at SS and -2.0 ps at FF on the flow's timer (scan inputs) | runs REL2, T37, T40, T46 |
 | Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path, now inside its region | runs R10, T25 |
 | Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, runs REL1, W11 |
 | RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, runs REL1, W11 |
@@ -101,7 +111,7 @@ the top's in W11 on the RTL of 43dcd87; the change of d6e30e5 has had none.
 | Channels between banks | at most 12 um | 10.08 um | `make floorplan-wcb_top`, run P9 |
 | Keep-out 30 x 30 um, 5 um halo, M1 to M7 | clear | clear at placement | `make check-floorplan-wcb_top` |
 | Routing layers | bank M1 to M6, top M1 to M7 | routed on those layers | runs REL1, W11 |
-| Detailed route violations | none | 0 at both levels after their ECO stages (REL2); the late ECO left 2 in T37 and stood at 1 after 53 iterations in T41, which was stopped; T42 left 9 at one spot beside the north edge (**open**) | runs REL2, T37, T41, T42 |
+| Detailed route violations | none | 0 at both levels after their ECO stages (REL2); the late ECO left 9 at one spot beside the north edge in T42, 0 with the band thinned in T45, and 3 in T46, whose thinning keeps hold-critical cells (**open**) | runs REL2, T42, T45, T46 |
 | GDS and hand-off views | both levels | GDS of both filled levels; SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists, both abstracts, each read back in its stage; the pin order of both levels in `doc/` | runs REL1, W11 |
 | Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.18% on VDD, 1.30% on VSS with the channel rails fed (W11: 7.40% on VDD) | runs REL2, W11 |
 | Power at sign-off's corner | reported | bank 48.2 mW; top 224.3 mW with the four banks | run REL2 |
@@ -152,11 +162,17 @@ named below are trials of single stages since.
   the last hold misses: on REL2's layout it left no slew violation and +1.0 ps
   of hold at FF, with 2 route violations (T37), and in T42 no slew violation
   and 0.0 ps of hold at FF. TT is not timed in the flow.
-- Route violations after the late ECO (9 in T42, 2 in T37), all at one spot
+- Route violations after the late ECO (9 in T42, 2 in T37), at one spot
   beside the north edge at x = 248.7 um, where an M5 strap of the core grid
-  and its via stacks cross the readback input registers. Two rounds of
-  rerouting the nets involved raised them from 3 to 9 (T42), so the spot
-  needs room around the strap, not more routing.
+  and its via stacks cross the readback input band, whose tiles are 92 to
+  105% full. Thinning those tiles before the late ECO's whole route routed the
+  top clean in T45; with the hold-critical cells kept in place (T46), 1
+  violation was left at the next strap east (259.5 um) and 3 after two rounds
+  on its nets. A density limit on the band at placement, so that hold repair
+  has room there, has not been tried.
+- Hold at FF after the late ECO's whole route: -2.0 ps on two scan inputs of
+  readback registers in T46 (T45: -2.1 ps on a host data input), whose clocks
+  the route moved after the hold repair. No hold step follows the route.
 - The top's port window at SS (48 of 1,927 port registers over 44.4 ps in
   REL2, up to -64.8 ps at the host data gate's registers; FF passes). The tree
   stage balances on an estimate of the clock wires that the route beats by up
@@ -180,8 +196,11 @@ named below are trials of single stages since.
   release 1.0 is not made and the design is not signed off. Its flat timing
   and own checks were stopped before they ended, to land the work. The release
   run REL3 began at commit ba41ec2 in a clean checkout: its bank's release run
-  ends in SIGNOFF PASS (+4.9 ps setup at SS, +4.7 ps hold at FF), and its top
-  was paused in global placement to leave the machine to trial T42.
+  ends in SIGNOFF PASS (+4.9 ps setup at SS, +4.7 ps hold at FF, again at
+  df070d3), and its top has been built through global route; its detailed route
+  was stopped twice to leave the machine to the trials, and no database of it
+  was kept. Its late ECO will run with the thinning step of the commit it is
+  resumed at.
 
 Commit 78b3278 answers five of the surviving mutants with stronger bench runs
 (`bist_fault` now forces a bit in three macros of three banks, and `core_reset`,
