@@ -8,7 +8,7 @@ acknowledged. It is implemented in ASAP7 at 1.125 GHz as the top level
 `wcb_top` and the partition `wcb_bank`, placed four times from one abstract,
 with 25 SRAM macros, memory BIST and full scan.
 
-![Routed and filled top level (trial T42 on REL2's layout, commit ab7ece0): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
+![Routed and filled top level (trial T46 on REL2's layout, commit 73953cc): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
 **Status: the bank is signed off; the top is not, and release 1.0 has not been made.** Both
 levels are synthesized at full size, placed, given clock trees, routed without a violation,
@@ -65,9 +65,8 @@ filled and streamed to GDS, with hand-off views that are read back in their stag
 Layout figures come from the runs that the table names: the bank's from REL2 (its release run at
 commit a8bca70 on the layout that the flow of 0fb902d built), the top's from W11 (commit 6a82b6d),
 and the later top trials from the commits that their rows name. The bank's final and congestion
-pictures in runs/ are drawn from REL2's layout, and the top's final picture from T42's (the
-readback input registers beside the north edge, where T42's route violations lie, are its densest
-tiles, at 75% cell area or more). Bench and coverage figures come from `make ci` on
+pictures in runs/ are drawn from REL2's layout, and the top's final picture from T46's (its
+readback input band beside the north edge thinned by the late ECO). Bench and coverage figures come from `make ci` on
 commit 1f81542 (`make ci` passed again on commit 742e22c), and the mutant figures from `signoff run
 --only bench,coverage,mutants` at both levels on commit 78b3278.
 
