@@ -59,7 +59,9 @@ filled and streamed to GDS, with hand-off views that are read back in their stag
   place, which clears the slew misses and keeps the port window, and ends with setup +0.9 ps
   at SS after the threshold-voltage ECO, hold -2.0 ps at FF on two scan inputs whose clocks
   the route moved, and 1 route violation at the next strap east (3 after two rounds on its
-  nets).
+  nets). Sign-off's slack and electrical groups on T46's final layout read setup -0.001 ps at
+  SS on one port path (`media_wr_ready`), hold -2.0 ps at FF and -0.5 ps at TT on those two
+  scan inputs, and no slew pin over.
   Each open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 Layout figures come from the runs that the table names: the bank's from REL2 (its release run at
@@ -117,7 +119,7 @@ the top's in W11 on the RTL of 43dcd87; the change of d6e30e5 has had none.
 | SLVT share | at most 35% | 1.2% of the cells, on W9's bank and W10's top | run C3 |
 | Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,880 placed | `make synth`, run REL2 |
 | Cells, top (planned 17,000) | estimate | 29,367 synthesized at d6e30e5 (29,240 at 43dcd87); 50,070 instances in W11's final netlist, 7,673 of them tap cells and 5,644 HB4 delay cells | `make synth`, runs T30, W11 |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars; top: SIGNOFF FAIL in REL2 (slack, clocks, electrical) | run REL2 |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars; top: SIGNOFF FAIL in REL2 (slack, clocks, electrical); not run whole since | run REL2 |
 
 The planned cell counts do not hold. The bank holds about 8,200 flops, 4,268 of
 them in its six-line input queue, and the top about 7,200 at eight verify
@@ -155,12 +157,15 @@ named below are trials of single stages since.
   +3.0 ps, and sign-off's slack group reads +3.1 ps at SS, +0.3 ps of hold at
   FF and +12.0 ps at TT there, with nothing failing but the pending row. No
   whole sign-off run has read it.
-- The top's hold (-11.4 ps at FF, 17 endpoints, and -1.3 ps at TT in REL2)
-  and slew (5 pins over 320 ps at the host data ingress registers, up to
-  339.7 ps). The late ECO buffers long wires on their extracted slew and mends
-  the last hold misses: on REL2's layout it left no slew violation and +1.0 ps
-  of hold at FF, with 2 route violations (T37), and in T42 no slew violation
-  and 0.0 ps of hold at FF. TT is not timed in the flow.
+- The top's hold (-11.4 ps at FF, 17 endpoints, and -1.3 ps at TT in REL2).
+  The late ECO mends the last hold misses ahead of its whole route: on REL2's
+  layout it left +1.0 ps of hold at FF, with 2 route violations (T37), 0.0 ps
+  in T42 and -2.0 ps in T46 (sign-off's timer, two scan inputs). TT is not
+  timed in the flow.
+- Slew: REL2 had 5 pins over 320 ps at the host data ingress registers (up to
+  339.7 ps). The late ECO buffers long wires on their extracted slew, and
+  sign-off's electrical group passes on T42's and T46's final layouts, so its
+  pending row is gone; no whole run has read either layout.
 - Route violations after the late ECO (9 in T42, 2 in T37), at one spot
   beside the north edge at x = 248.7 um, where an M5 strap of the core grid
   and its via stacks cross the readback input band, whose tiles are 92 to
