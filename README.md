@@ -61,7 +61,7 @@ filled and streamed to GDS, with hand-off views that are read back in their stag
   the route moved, and 1 route violation at the next strap east (3 after two rounds on its
   nets). Sign-off's slack and electrical groups on T46's final layout read setup -0.001 ps at
   SS on one port path (`media_wr_ready`), hold -2.0 ps at FF and -0.5 ps at TT on those two
-  scan inputs, and no slew pin over.
+  scan inputs, and no slew pin over; its clocks group passes (port window and clock slew).
   Each open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 Layout figures come from the runs that the table names: the bank's from REL2 (its release run at
@@ -183,7 +183,8 @@ named below are trials of single stages since.
   to 40 ps on the host data gate's leaves (T38), so the late ECO now measures
   the port registers on the extracted wires and delays the early leaves (T39:
   35 buffers, 0 outside on the wires read). After the late ECO's whole reroute
-  none is outside at SS or FF (T42), which no sign-off run has read yet.
+  none is outside at SS or FF (T42, T46), and sign-off's clocks group passes
+  on T46's final layout, so its pending row is gone; no whole run has read it.
 - Two gates of the media write drive nothing: synthesis kept the nets
   ``line_if_ready`` and ``line_if_waiting`` as asked but copied their logic
   into their one reader (T34's views). Their keep can go in the next RTL
