@@ -243,9 +243,10 @@ wcb_top_LATE_HOLD_MARGIN := 8
 # SS or FF, where the paths that those registers launch keep the buffer's delay and 5 ps. On REL2's
 # routed wires the host data gate's leaves stood up to 64.8 ps early at SS (48 of 1,927 registers
 # outside 44.4 ps); T37's whole route again moved them about 6 ps, which the 8 ps allow for.
-# The whole route runs 30 iterations, then up to two rounds on the nets of the violations left. With
-# 64 iterations (8c31748 on REL2's layout) it stood at one or two violations from the 45th on, and
-# its stubborn-tile iterations took 18 to over 45 minutes each on two threads.
+# The whole route runs 30 iterations. With 64 iterations (8c31748 on REL2's layout) it stood at one
+# or two violations from the 45th on, and its stubborn-tile iterations took 18 to over 45 minutes
+# each on two threads. The rounds on the nets of the violations left after it made more of them
+# each time (T37 1 to 6 to 2, T42 3 to 7 to 9, T46 1 to 2 to 3), so the top runs none.
 wcb_top_WINDOW_PORTS := host_* ack_* media_*
 wcb_top_WINDOW_MARGIN := 8
 wcb_top_WINDOW_SETUP_MARGIN := 5
@@ -255,6 +256,7 @@ wcb_top_WINDOW_SETUP_MARGIN := 5
 # the readback input band beside the north edge where T42's route violations stood; 22 stay, the
 # band's top rows among them (1,221 cells moved, 7.5 um on average).
 wcb_top_LATE_ROUTE_ITERATIONS := 30
+wcb_top_LATE_ROUTE_ROUNDS := 0
 wcb_top_THIN_SIDE := 5
 wcb_top_THIN_LIMIT := 0.85
 wcb_top_THIN_TARGET := 0.75
@@ -268,7 +270,8 @@ build/wcb_top/late_eco.odb: build/wcb_top/timing_eco.odb flow/sdc/wcb_top_func.s
 	  SLEW_SHARE=$(wcb_top_SLEW_SHARE) SLEW_LENGTH=$(wcb_top_SLEW_LENGTH) ECO_HOLD_MARGIN=$(wcb_top_LATE_HOLD_MARGIN) \
 	  WINDOW_PORTS="$(wcb_top_WINDOW_PORTS)" WINDOW_MARGIN=$(wcb_top_WINDOW_MARGIN) \
 	  WINDOW_SETUP_MARGIN=$(wcb_top_WINDOW_SETUP_MARGIN) \
-	  ROUTE_ITERATIONS=$(wcb_top_LATE_ROUTE_ITERATIONS) ECO_ITERATIONS=$(ECO_ITERATIONS) \
+	  ROUTE_ITERATIONS=$(wcb_top_LATE_ROUTE_ITERATIONS) ROUTE_ROUNDS=$(wcb_top_LATE_ROUTE_ROUNDS) \
+	  ECO_ITERATIONS=$(ECO_ITERATIONS) \
 	  THIN_SIDE=$(wcb_top_THIN_SIDE) THIN_LIMIT=$(wcb_top_THIN_LIMIT) THIN_TARGET=$(wcb_top_THIN_TARGET) \
 	  THIN_SLACK=$(wcb_top_THIN_SLACK) THIN_HOLD=$(wcb_top_THIN_HOLD) \
 	  $(openroad_tcl) -log build/wcb_top/logs/late_eco.log $(PNR_SCRIPTS)/late_eco.tcl

@@ -256,9 +256,10 @@ pin_access
 global_route
 late_route $::env(ROUTE_ITERATIONS)
 
-# Route the nets of the violations that are left again, as the route ECO stage does, in up to two
-# rounds. T37's one round took 1 violation to 6 and then 2.
-for {set round 1} {$round <= 2} {incr round} {
+# Route the nets of the violations that are left again, as the route ECO stage does, in as many
+# rounds as the level asks for. Each round so far left more violations than the whole route had:
+# T37 1 to 6 and then 2, T42 3 to 7 to 9, T46 1 to 2 to 3.
+for {set round 1} {$round <= $::env(ROUTE_ROUNDS)} {incr round} {
   set report [open $::env(DRC_REPORT)]
   set nets {}
   while {[gets $report line] >= 0} {
