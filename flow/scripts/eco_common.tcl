@@ -3,7 +3,9 @@
 # Detailed route of the nets without wires, on a routed database. The router can stop on a pin that
 # it finds no access point for (DRT-1231), on a net that was not taken up. That net's wires are
 # taken up too and the route starts again, five times at most. The error carries only its number,
-# so the pin is read from the router's own lines.
+# so the pin is read from the router's own lines. The router names the pin as the database does,
+# with the escapes of a bus bit kept (u_readback.match_data\[322\]$_DFF_P_/SE in REL3's route ECO),
+# so the look-up tries the name as given first.
 proc route_eco {block drc_report iterations} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -15,9 +17,12 @@ proc route_eco {block drc_report iterations} {
     if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
       error "eco: detailed route stopped with $message"
     }
-    set pin [string map {\\ ""} $pin]
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "eco: no instance for the pin $pin of DRT-1231"
     }
