@@ -285,15 +285,15 @@ build/%/vt_eco.odb: build/%/timing_eco.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(
 	  VT_MARGIN=$($*_VT_MARGIN) \
 	  $(openroad_tcl) -log build/$*/logs/vt_eco.log $(PNR_SCRIPTS)/vt_eco.tcl
 
-# The top's follows its late ECO, and keeps the hold margin at each swap: its last setup misses are
-# the readback inputs, whose hold delay cells the bank's form of the stage would swap unchecked. On
-# T37's late ECO database 29 swaps (HB4 delay cells to L, input buffers to SL) took setup from
-# -5.1 ps to +3.6 ps at SS with hold unchanged at +1.0 ps at FF. The register that ends a missing
-# path may swap too, and the paths under the hold margin then take slower cells, launching register
-# first, where setup keeps its margin: the whole route of the late ECO leaves hold misses that no
-# stage after it mended (T46: -2.0 ps at FF on two scan inputs, setup stuck at +0.9 ps behind an L
-# register). On T46's late ECO database (T47) 186 swaps and 5 slower cells read +3.0 ps of setup at
-# SS and +3.0 ps of hold at FF.
+# The top's follows its late ECO, and keeps the hold margin at each swap, since its setup misses run
+# through hold delay cells and port registers that the bank's form of the stage would swap
+# unchecked. On T37's late ECO database 29 swaps (HB4 delay cells to L, input buffers to SL) took
+# setup from -5.1 ps to +3.6 ps at SS with hold unchanged at +1.0 ps at FF. The register that ends a
+# missing path may swap too, and the paths under the hold margin then take slower cells, launching
+# register first, where setup keeps its margin: the whole route of the late ECO leaves hold misses
+# that no stage after it mended (T46: -2.0 ps at FF on two scan inputs, setup stuck at +0.9 ps
+# behind an L register). On T46's late ECO database (T47) 186 swaps and 5 slower cells read +3.0 ps
+# of setup at SS and +3.0 ps of hold at FF.
 wcb_top_VT_MARGIN := 3
 wcb_top_VT_HOLD_MARGIN := 3
 build/wcb_top/vt_eco.odb: build/wcb_top/late_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
