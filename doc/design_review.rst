@@ -486,3 +486,65 @@ stayed positive on every moved cell.
      - low
      - The excess counts from the tile's own row area (commit 3b64997).
      - T45
+
+Review of the top's threshold-voltage ECO
+=========================================
+
+The top's threshold-voltage ECO after commit 9235bb8 (faster flavours on the
+setup misses, the register that ends each path included, then slower
+flavours on the hold misses, launching register first) was reviewed apart
+from its writing by reading the script and the kit's Liberty and LEF views.
+The review confirmed that the flavours share their pins, that a register's
+swap moves its clock pin load by 0.02 fF a step, and that pins' slacks are
+the worst over both corners that the stage loads. It found the cases below,
+and commit 43c354e mends each one. Run T47's stage was run again with that
+commit on T46's late ECO database (a scratch run with the stage's own
+variables) and read the same figures: 186 faster swaps, none refused,
+5 slower steps, setup +3.0 ps at SS, hold +3.0 ps at FF, no slew violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 31 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - **D20** The hold step took an output port on its path for a cell, so
+       a hold miss at an output port whose driving cells are all at R would
+       stop the stage with no database written.
+     - high
+     - Ports are skipped, as in the setup step.
+     - Reading only; T47's output paths keep +62.5 ps of hold, so no run
+       reaches the case
+   * - **D21** A slower register can miss hold at its own inputs, since an
+       R register's hold time is the longer (SDFHx1 SI falling at FF and
+       20 ps clock slew: 6.9 ps L, 9.6 ps R), and that endpoint was not on
+       the stage's list.
+     - medium
+     - A step stands only where the cell's inputs keep the hold margin or
+       lose none.
+     - T47, second run (no step refused)
+   * - **D22** A faster register can have the longer setup time (SDFHx1 D
+       falling at SS and 80 ps clock slew: 2.8 ps L, 4.9 ps SL), and the
+       swap stood on its hold check alone.
+     - medium
+     - A swap stands only where the cell's worst setup slack does not drop.
+     - T47, second run (no swap refused)
+   * - **D23** One list held the cells refused by both steps, so a
+       register kept for hold in the setup step could not be slowed in the
+       hold step.
+     - low
+     - Each step keeps its own list.
+     - T47, second run
+   * - **D24** A slower driver raises its output slew by about 20% at SS,
+       with no slew check.
+     - medium
+     - A step stands only where the count of slew violations does not rise,
+       and each summary prints that count.
+     - T47, second run (0 slew violations)
+   * - **D25** The counts named cells where they counted steps, and the
+       hold step's endpoints stopped at 1,000 a path group.
+     - low
+     - The counts say steps, and the list takes up to 100,000 endpoints.
+     - T47, second run
