@@ -62,7 +62,19 @@ filled and streamed to GDS, with hand-off views that are read back in their stag
   nets). Sign-off's slack and electrical groups on T46's final layout read setup -0.001 ps at
   SS on one port path (`media_wr_ready`), hold -2.0 ps at FF and -0.5 ps at TT on those two
   scan inputs, and no slew pin over; its clocks group passes (port window and clock slew).
-  Each open item stands in [signoff/pending](signoff/pending) with its figure and cause.
+- **Timing after the route.** The top's threshold-voltage ECO now also swaps the register that
+  ends a setup miss and gives the paths under the hold margin slower cells, launching register
+  first, where setup keeps its margin (commits 9235bb8 and 43c354e, after a review of the stage,
+  rows D20 to D25). On T46's late ECO database it reads +3.0 ps of setup at SS and +3.0 ps of hold
+  at FF (T47). A whole sign-off run on that final layout (T47) passes every group but routing,
+  whose one M3 spacing violation lies in the readback band, and record, whose figures were
+  REL2's; slack (+2.2 ps at SS, +2.9 ps at FF), clocks and electrical fail there only on rows
+  that the pending list no longer holds. The band is already 71 to 99% full in its top row after
+  placement, before hold repair fills it (T48), so its fix belongs to placement and has not been
+  run.
+
+Open items that a whole run of the committed flow has shown stand in
+[signoff/pending](signoff/pending) with their figure and cause.
 
 Layout figures come from the runs that the table names: the bank's from REL2 (its release run at
 commit a8bca70 on the layout that the flow of 0fb902d built), the top's from W11 (commit 6a82b6d),
@@ -98,7 +110,7 @@ the top's in W11 on the RTL of 43dcd87; the change of d6e30e5 has had none.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +9.3 ps setup at SS, +4.7 ps hold at FF; top setup -17.9 ps at SS (37 endpoints, readback inputs), hold -11.4 ps at FF (17 endpoints) and -1.3 ps at TT (**open**); after the late ECO of 4068bd4, -5.1 ps and +1.0 ps at FF in sign-off's order (T37), and +3.6 ps after the top's threshold-voltage ECO (T40), neither read by a whole run; T46 reads +0.9 ps at SS and -2.0 ps at FF on the flow's timer (scan inputs) | runs REL2, T37, T40, T46 |
+| Core clock, func and bist | 888.9 ps | bank +9.3 ps setup at SS, +4.7 ps hold at FF; top setup -17.9 ps at SS and hold -11.4 ps at FF in REL2; on T47's final layout (T46's route with the threshold-voltage ECO of 9235bb8) sign-off reads +2.2 ps setup at SS, +2.9 ps hold at FF and +10.7 ps at TT in every mode | runs REL2, T47 |
 | Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path, now inside its region | runs R10, T25 |
 | Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, runs REL1, W11 |
 | RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, runs REL1, W11 |
@@ -112,14 +124,14 @@ the top's in W11 on the RTL of 43dcd87; the change of d6e30e5 has had none.
 | Channels between banks | at most 12 um | 10.08 um | `make floorplan-wcb_top`, run P9 |
 | Keep-out 30 x 30 um, 5 um halo, M1 to M7 | clear | clear at placement | `make check-floorplan-wcb_top` |
 | Routing layers | bank M1 to M6, top M1 to M7 | routed on those layers | runs REL1, W11 |
-| Detailed route violations | none | 0 at both levels after their ECO stages (REL2); the late ECO left 9 at one spot beside the north edge in T42, 0 with the band thinned in T45, and 3 in T46, whose thinning keeps hold-critical cells (**open**) | runs REL2, T42, T45, T46 |
+| Detailed route violations | none | 0 at both levels after their ECO stages (REL2); the late ECO left 9 at one spot beside the north edge in T42, 0 with the band thinned in T45, and 3 in T46, whose thinning keeps hold-critical cells; sign-off's routing group counts 1 on that layout (T47, **open**) | runs REL2, T42, T45, T46, T47 |
 | GDS and hand-off views | both levels | GDS of both filled levels; SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists, both abstracts, each read back in its stage; the pin order of both levels in `doc/` | runs REL1, W11 |
 | Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.18% on VDD, 1.30% on VSS with the channel rails fed (W11: 7.40% on VDD) | runs REL2, W11 |
 | Power at sign-off's corner | reported | bank 48.2 mW; top 224.3 mW with the four banks | run REL2 |
 | SLVT share | at most 35% | 1.2% of the cells, on W9's bank and W10's top | run C3 |
 | Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,880 placed | `make synth`, run REL2 |
 | Cells, top (planned 17,000) | estimate | 29,367 synthesized at d6e30e5 (29,240 at 43dcd87); 50,070 instances in W11's final netlist, 7,673 of them tap cells and 5,644 HB4 delay cells | `make synth`, runs T30, W11 |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars; top: SIGNOFF FAIL in REL2 (slack, clocks, electrical); not run whole since | run REL2 |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars; top: SIGNOFF FAIL in REL2 (slack, clocks, electrical), and on T47's layout only routing (1 violation) and record fail besides rows since removed | runs REL2, T47 |
 
 The planned cell counts do not hold. The bank holds about 8,200 flops, 4,268 of
 them in its six-line input queue, and the top about 7,200 at eight verify
@@ -144,47 +156,29 @@ passes LVS, DRC (on the new grid), power, the grid, gate-level simulation, cross
 equivalence, macros, corners, parasitics and the constraints, and the top's views (Liberty at three
 corners, SPEF, SDC, netlist and its own abstract) are built and read back.
 
-Open, each with a row in [signoff/pending](signoff/pending) where the
-sign-off command measures it. The top's last whole run is REL2; the runs
-named below are trials of single stages since.
+Open. The top's last whole run of the committed flow is REL2; the runs named
+below are trials of single stages since, on REL2's layout.
 
-- The top's setup (-17.9 ps at SS in REL2, 37 endpoints; W11 read -112.2 ps).
-  The misses are the readback input registers behind the delay cells of hold
-  repair, whose R flavour costs twice its FF delay at SS. The late ECO of
-  4068bd4 took REL2's layout to -5.1 ps (T37, timed in sign-off's order), and
-  the top's threshold-voltage ECO with its hold check takes that to +3.6 ps
-  (T40). On T42's layout the two stages of ab7ece0 give -6.7 ps and then
-  +3.0 ps, and sign-off's slack group reads +3.1 ps at SS, +0.3 ps of hold at
-  FF and +12.0 ps at TT there, with nothing failing but the pending row. No
-  whole sign-off run has read it.
-- The top's hold (-11.4 ps at FF, 17 endpoints, and -1.3 ps at TT in REL2).
-  The late ECO mends the last hold misses ahead of its whole route: on REL2's
-  layout it left +1.0 ps of hold at FF, with 2 route violations (T37), 0.0 ps
-  in T42 and -2.0 ps in T46 (sign-off's timer, two scan inputs). TT is not
-  timed in the flow.
-- Slew: REL2 had 5 pins over 320 ps at the host data ingress registers (up to
-  339.7 ps). The late ECO buffers long wires on their extracted slew, and
-  sign-off's electrical group passes on T42's and T46's final layouts, so its
-  pending row is gone; no whole run has read either layout.
-- Route violations after the late ECO (9 in T42, 2 in T37), at one spot
-  beside the north edge at x = 248.7 um, where an M5 strap of the core grid
-  and its via stacks cross the readback input band, whose tiles are 92 to
-  105% full. Thinning those tiles before the late ECO's whole route routed the
-  top clean in T45; with the hold-critical cells kept in place (T46), 1
-  violation was left at the next strap east (259.5 um) and 3 after two rounds
-  on its nets. A density limit on the band at placement, so that hold repair
-  has room there, has not been tried.
-- Hold at FF after the late ECO's whole route: -2.0 ps on two scan inputs of
-  readback registers in T46 (T45: -2.1 ps on a host data input), whose clocks
-  the route moved after the hold repair. No hold step follows the route.
-- The top's port window at SS (48 of 1,927 port registers over 44.4 ps in
-  REL2, up to -64.8 ps at the host data gate's registers; FF passes). The tree
-  stage balances on an estimate of the clock wires that the route beats by up
-  to 40 ps on the host data gate's leaves (T38), so the late ECO now measures
-  the port registers on the extracted wires and delays the early leaves (T39:
-  35 buffers, 0 outside on the wires read). After the late ECO's whole reroute
-  none is outside at SS or FF (T42, T46), and sign-off's clocks group passes
-  on T46's final layout, so its pending row is gone; no whole run has read it.
+- Timing, slew and the port window of the top, which REL2 missed (setup
+  -17.9 ps at SS, hold -11.4 ps at FF, 5 pins over the slew limit, 48 port
+  registers outside the window), pass sign-off's groups on T47's final layout:
+  setup +2.2 ps at SS, hold +2.9 ps at FF, no slew pin over, every port
+  register inside 44.4 ps. The late ECO (port window, slew, hold, tile
+  thinning, whole route) and the threshold-voltage ECO with its hold step
+  made that layout from REL2's, so these rows are gone from the pending list.
+  They stand on trials of single stages until a whole run of the committed
+  flow reads them.
+- Route violations after the late ECO's whole route, at the M5 core straps'
+  via stacks where they cross the readback input band beside the north edge
+  (x = 248.7 um in T37 and T42, 259.5 um in T46). Thinning the band's tiles
+  before the route routed T45 clean; with the hold-critical cells kept in
+  place (T46) one violation stays, which sign-off's routing group counts on
+  T47's layout. The band's top row is already 71 to 99% full after placement
+  (T48), so a density limit or padding for the readback input registers at
+  placement, judged at the clock tree and global route, is the next attempt;
+  it has not been run. The rounds that routed the leftover nets again made
+  more violations every time (T37, T42, T46), and the late ECO no longer runs
+  them.
 - Two gates of the media write drive nothing: synthesis kept the nets
   ``line_if_ready`` and ``line_if_waiting`` as asked but copied their logic
   into their one reader (T34's views). Their keep can go in the next RTL
