@@ -38,8 +38,11 @@ wcb_bank_ROUTE_ITERATIONS := 30
 # The top's as well: T35's route was down to one violation at its 28th iteration and kept it for
 # the next 17 and more, one of them 22 minutes long. The route ECO stage routes such nets again.
 wcb_top_ROUTE_ITERATIONS := 30
-# The whole reroute of the timing ECO has no ECO stage after it, so only the bank caps it
+# The whole reroute of the timing ECO is capped too. At the top the late ECO routes the level again
+# in whole, so the timing ECO's wires serve only the extraction that the late ECO reads; REL3's ran
+# 46 iterations and more at 2 violations in the readback band.
 wcb_bank_ECO_ROUTE_ITERATIONS := $(wcb_bank_ROUTE_ITERATIONS)
+wcb_top_ECO_ROUTE_ITERATIONS := $(wcb_top_ROUTE_ITERATIONS)
 
 # Longest wire between buffers in the placement's repair, in um, where a level sets one
 wcb_top_MAX_WIRE_LENGTH := 150
