@@ -84,7 +84,11 @@ proc mend_hold {margin} {
       insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $name]]] -load_pins [get_pins $name] \
         -buffer_cell HB1xp67_ASAP7_75t_R -location $location -buffer_name hold_mend_$cells \
         -net_name hold_mend_net_$cells
-      set cost [expr {max($cost, $setup - [get_property [get_pins $name] slack_max])}]
+      # An endpoint with no setup check reads INF before and after, whose difference is no number
+      set setup_after [get_property [get_pins $name] slack_max]
+      if {!($setup >= 1e30 && $setup_after >= 1e30)} {
+        set cost [expr {max($cost, $setup - $setup_after)}]
+      }
       incr cells
       incr count
     }
