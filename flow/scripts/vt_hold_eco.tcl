@@ -122,6 +122,64 @@ for {set round 1} {$round <= 10 && [sta::worst_slack -corner SS -max] < $margin}
 }
 puts "vt hold eco: $swaps faster swaps, [dict size $kept_for_hold] cells kept for hold"
 
+# Faster drivers on the pins over their slew limit
+# The late ECO's whole route can take a net that its slew mend left under 85% of the limit over it
+# (REL3: u_host_if.ing_data[282] D at 321.6 ps against 320 ps at SS). The driver of each such pin
+# takes a faster flavour, whose stronger drive gives a sharper edge, where every path through it
+# keeps the hold margin and its setup does not drop.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+set slew_swaps 0
+for {set round 1} {$round <= 2 && [sta::max_slew_violation_count] > 0} {incr round} {
+  set drivers [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  set changed 0
+  dict for {name cell} $drivers {
+    set inst [sta::sta_to_db_inst $cell]
+    set original [[$inst getMaster] getName]
+    set faster_name [faster $original]
+    if {$faster_name eq "" || [[$inst getMaster] isBlock] || [string match ICG* $original]} {
+      continue
+    }
+    set setup_before [cell_slack $cell slack_max]
+    set count_before [sta::max_slew_violation_count]
+    $inst swapMaster [$db findMaster $faster_name]
+    set hold [cell_slack $cell slack_min]
+    set setup [cell_slack $cell slack_max]
+    set count [sta::max_slew_violation_count]
+    if {$hold < $hold_margin || $setup < min($setup_before, $margin) || $count > $count_before} {
+      $inst swapMaster [$db findMaster $original]
+      puts [format "vt hold eco: %s stays %s for slew, %s would leave hold at %.1f ps, setup at %.1f ps" \
+        $name $original $faster_name $hold $setup]
+      continue
+    }
+    puts [format "vt hold eco: %s %s to %s for slew, %d slew violations left" $name $original $faster_name $count]
+    incr slew_swaps
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+summary "after the slew swaps"
+report_check_types -max_slew -violators
+
 # Slower cells on the hold misses
 # After the late ECO's whole route, T46's clock reached two readback scan inputs 31 ps later than
 # their launching registers at FF, and they missed hold by 2.0 ps and 1.6 ps on paths of one wire
