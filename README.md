@@ -8,7 +8,7 @@ acknowledged. It is implemented in ASAP7 at 1.125 GHz as the top level
 `wcb_top` and the partition `wcb_bank`, placed four times from one abstract,
 with 25 SRAM macros, memory BIST and full scan.
 
-![Routed and filled top level (trial T46 on REL2's layout, commit 73953cc): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
+![Routed and filled top level (release run REL3 at commit 0bdc90b): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
 **Status: the bank is signed off; the top is not, and release 1.0 has not been made.** Both
 levels are synthesized at full size, placed, given clock trees, routed without a violation,
@@ -78,9 +78,10 @@ Open items that a whole run of the committed flow has shown stand in
 
 Layout figures come from the runs that the table names: the bank's from REL2 (its release run at
 commit a8bca70 on the layout that the flow of 0fb902d built), the top's from W11 (commit 6a82b6d),
-and the later top trials from the commits that their rows name. The bank's final and congestion
-pictures in runs/ are drawn from REL2's layout, and the top's final picture from T46's (its
-readback input band beside the north edge thinned by the late ECO). Bench and coverage figures come from `make ci` on
+and the later top trials from the commits that their rows name. The pictures in runs/ of both
+levels' final layouts and congestion, and of the top's placement, are drawn from REL3's
+layouts at commit 0bdc90b (`make pin-order layout-pictures` in REL3's checkout); the bank's
+placement picture is older. Bench and coverage figures come from `make ci` on
 commit 1f81542 (`make ci` passed again on commit 742e22c), and the mutant figures from `signoff run
 --only bench,coverage,mutants` at both levels on commit 78b3278.
 
@@ -193,16 +194,26 @@ below are trials of single stages since, on REL2's layout.
   REL2 (commit a8bca70, from a clean checkout and an empty build folder) signed
   off the bank and ended in SIGNOFF FAIL at the top (slack, clocks,
   electrical). The release run REL3 began at commit ba41ec2 in a clean
-  checkout and is resumed at each later commit, with make redoing only the
-  stages whose inputs changed. Its bank's release run ends in SIGNOFF PASS
-  (+4.9 ps setup at SS, +4.7 ps hold at FF), last at commit 0bdc90b. Its top
-  is routed (2 violations after the detailed route) and through its timing
-  ECO (setup -9.5 ps at SS, hold -5.4 ps at FF on the flow's timer, 3 route
-  violations); its late ECO, threshold-voltage ECO, views and the top's
-  release run are still to run. Two procedures that the clock tree stage also
-  reads were mended on the way (a pin look-up and a hold-mend cost), and the
-  stages built before them were marked up to date rather than run again,
-  with the reason in [runs/runs.rst](runs/runs.rst) (REL3 resumed).
+  checkout and was resumed at later commits, with make redoing only the
+  stages whose inputs changed; its last build is at commit 0bdc90b. Its
+  bank's release run ends in SIGNOFF PASS there (+4.9 ps setup at SS, +4.7 ps
+  hold at FF). Its top was routed, and its late ECO's whole route ended with
+  no violation; after the threshold-voltage ECO the flow's timer reads setup
+  +3.1 ps at SS, hold +3.6 ps at FF, every port register inside the window,
+  and one pin 1.6 ps over the slew limit (`u_host_if.ing_data[282]` D), which
+  the slew step of commit 9e3daf5 clears on the same database (T49). The
+  top's release run did not start: `make signoff SIGNOFF_FLAGS="--release
+  --record"` asked for both, which the sign-off command refuses ("CI and
+  releases compare figures with the record; write it in a run of your own").
+  The own checks that followed pass on REL3's final layouts at both levels
+  (scan shift through every chain, X propagation, SRAM slack, SLVT share, the
+  maps), but flat timing could not run without the top's sign-off run. A
+  whole run of the top with `--record` was started on REL3's layout; its
+  verdict is in [runs/runs.rst](runs/runs.rst) if it ended before this was
+  landed. Two procedures that the clock tree stage also reads were mended on
+  the way (a pin look-up and a hold-mend cost), and the stages built before
+  them were marked up to date rather than run again, with the reason in
+  runs/runs.rst (REL3 resumed).
 
 Commit 78b3278 answers five of the surviving mutants with stronger bench runs
 (`bist_fault` now forces a bit in three macros of three banks, and `core_reset`,
