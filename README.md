@@ -208,9 +208,11 @@ below are trials of single stages since, on REL2's layout.
   The own checks that followed pass on REL3's final layouts at both levels
   (scan shift through every chain, X propagation, SRAM slack, SLVT share, the
   maps), but flat timing could not run without the top's sign-off run. A
-  whole run of the top with `--record` was started on REL3's layout; its
-  verdict is in [runs/runs.rst](runs/runs.rst) if it ended before this was
-  landed. Two procedures that the clock tree stage also reads were mended on
+  whole run of the top with `--record` on REL3's layout passes every group
+  that had ended at landing (slack, clocks, LVS, DRC, IR drop, power and the
+  rest) but electrical, which fails on that one slew pin (321.6 ps); its
+  routing group, record and flat timing had not ended
+  ([runs/runs.rst](runs/runs.rst), REL3 resumed). Two procedures that the clock tree stage also reads were mended on
   the way (a pin look-up and a hold-mend cost), and the stages built before
   them were marked up to date rather than run again, with the reason in
   runs/runs.rst (REL3 resumed).
