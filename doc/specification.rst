@@ -921,8 +921,19 @@ bank's port budgets give half of the period to each side of a bank pin. The
 bank's paths from an input pin to its port flop, and from its port flop to
 an output pin, are timed against 444 ps of outside delay and so have 417 ps.
 The top's paths from its flop to a bank pin, or from a bank pin to its flop,
-have the same 417 ps, which covers the longest spine wire. Flat timing across
-both levels checks the sum.
+were given the same 417 ps, on the assumption that it covers the longest spine
+wire. Flat timing across both levels checks the sum and each side's share.
+On the finished layouts the sum meets the period in every pin group, but the
+top's side does not keep to its half: at SS it takes up to 635 ps on the
+reset input, 598 ps on the BIST inputs, 594 ps on the merge inputs from the
+host registers beside the south pins (about 460 um of spine wire) and 600 ps
+after the drain outputs, while the bank's side of those pins takes 143 to
+332 ps (run X4 and the release run REL3 in the run records). The top's
+repair times through the bank's timing views, which carry the bank's own
+arcs, so nothing in the top's flow holds it to the budget. These budgets are
+open: either the bank's views carry the budget at its pins, so that the top's
+repair works to it, or the split is set by interface from the wire lengths
+of the floorplan and the bank is signed off again on it.
 
 The bank's scan pins are the exception in ``func`` and ``bist`` mode. A top
 ``scan_in`` port drives a bank ``scan_in`` pin with no flop between them, and a
