@@ -8,82 +8,41 @@ acknowledged. It is implemented in ASAP7 at 1.125 GHz as the top level
 `wcb_top` and the partition `wcb_bank`, placed four times from one abstract,
 with 25 SRAM macros, memory BIST and full scan.
 
-![Routed and filled top level (release run REL3 at commit 0bdc90b): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
+![Routed and filled top level (release run REL3, layout built at commit e3286db): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status: the bank is signed off; the top is not, and release 1.0 has not been made.** Both
-levels are synthesized at full size, placed, given clock trees, routed without a violation,
-filled and streamed to GDS, with hand-off views that are read back in their stage (runs in
-[runs/runs.rst](runs/runs.rst)).
+**Status: the bank is signed off with the release bars at commit cf82236; the top's whole run at e3286db passes every group, and its release run at cf82236 was running when this was written, so release 1.0 is not yet marked. The design is not signed off against all the exit checks either way: flat timing across both levels meets setup and hold in every mode and corner, but the top's side of the bank's pins overruns the budget that the bank was signed off with, in seven pin groups, so the own flat timing check fails.** Figures below are from release run REL3 unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db" and "REL3 at cf82236").
 
-- **Bank.** The release run REL2 (`make -j2 signoff THREADS=6 SIGNOFF_FLAGS=--release` in a
-  clean checkout with an empty build folder) built the bank with the flow of commit 0fb902d in
-  128 minutes with its release run, and its release run at commit a8bca70, whose bank inputs
-  are the same, ends in SIGNOFF PASS with the release bars: setup met by 9.3 ps at SS, hold by
-  4.7 ps at FF, 0.82% static IR drop, 48.2 mW, no DRC, LVS or route violation, nothing
-  pending. The earlier release run REL1 (commit d46fba4) also passed (+8.3 ps, +5.9 ps), and
-  so did the bank of the release run REL3 (commit ba41ec2, built at 4 threads: +4.9 ps,
-  +4.7 ps), whose release run passed again at commit df070d3 with the same figures.
-- **Top.** Not signed off. Its last whole run is the release run REL2 at commit a8bca70
-  (`signoff run signoff/wcb_top.toml --release` after the bank's release run at the same
-  commit, against that bank). LVS, DRC, power, the grid, gate-level simulation, crossings,
-  equivalence, macros, corners, parasitics, routing, levels and the static IR drop (1.18% on
-  VDD and 1.30% on VSS against 2.0%) pass. It misses setup by 17.9 ps at SS (37 endpoints, the
-  readback input registers behind hold repair's delay cells), hold by 11.4 ps at FF (17
-  endpoints) and 1.3 ps at TT (1), the slew limit at 5 pins (up to 339.7 ps at the host data
-  ingress registers, at the end of 150 um wires that the timing ECO's resizer judges by its own
-  estimate) and the port window at SS (48 of 1,927 port registers more than 44.4 ps from the
-  mean, up to -64.8 ps at the host data gate's registers; FF passes).
-- **Top stages since REL2.** A late ECO on the routed top (commits 4068bd4, 8c31748 and ab7ece0)
-  first puts delay buffers ahead of the clock leaves whose port registers stand early on the
-  extracted wires (48 to 0 registers outside the window on REL2's layout, T39), then buffers
-  long wires by their extracted slew, mends the last hold misses and routes the level again in
-  whole. The routed clock runs up to 40 ps ahead of the tree stage's estimate at the host data
-  gate's leaves, and estimates on M5 or M4 come out worse (T38). The top's threshold-voltage ECO
-  (ba41ec2) then swaps the cells of the last setup misses to a faster flavour where hold keeps
-  3 ps: on T37's layout, which the late ECO of 4068bd4 left at -5.1 ps of setup and +1.0 ps of
-  hold at FF, it reads +3.6 ps (T40). Trial T42 ran both on REL2's layout at commit ab7ece0:
-  after the late ECO's whole reroute no port register stands outside the window (worst
-  -34.8 ps at SS, -28.1 ps at FF), no pin is over the slew limit, hold at FF is at 0.0 ps, and
-  setup misses by 6.7 ps at SS, which the threshold-voltage ECO takes to +3.0 ps. The router
-  left 9 violations at one spot beside the north edge, where an M5 strap's via stacks cross
-  the readback input registers. On T42's final layout the sign-off command's slack and
-  electrical groups (`--only slack,clocks,electrical`) find nothing failing but their pending
-  rows: setup +3.1 ps at SS, hold +0.3 ps at FF and +12.0 ps at TT, no slew pin over.
-- **The route spot's cause.** The band of readback input registers and their hold delay cells
-  beside the north edge fills 92 to 105% of its rows (T43's probe), so moving the cells of a
-  violation's box into their neighbours moved the violations with them (T43). The late ECO now
-  moves logic cells with slack to spare out of every 5 um tile over 85% full before its whole
-  route (commits f5ea75d, 3b64997 and 73953cc, after a review of the step, rows D18 and D19).
-  With it the whole route of T45 ended with no violation, but the moves of scan enable
-  repeaters left 61 pins over the slew limit; T46 keeps untimed and hold-critical cells in
-  place, which clears the slew misses and keeps the port window, and ends with setup +0.9 ps
-  at SS after the threshold-voltage ECO, hold -2.0 ps at FF on two scan inputs whose clocks
-  the route moved, and 1 route violation at the next strap east (3 after two rounds on its
-  nets). Sign-off's slack and electrical groups on T46's final layout read setup -0.001 ps at
-  SS on one port path (`media_wr_ready`), hold -2.0 ps at FF and -0.5 ps at TT on those two
-  scan inputs, and no slew pin over; its clocks group passes (port window and clock slew).
-- **Timing after the route.** The top's threshold-voltage ECO now also swaps the register that
-  ends a setup miss and gives the paths under the hold margin slower cells, launching register
-  first, where setup keeps its margin (commits 9235bb8 and 43c354e, after a review of the stage,
-  rows D20 to D25). On T46's late ECO database it reads +3.0 ps of setup at SS and +3.0 ps of hold
-  at FF (T47). A whole sign-off run on that final layout (T47) passes every group but routing,
-  whose one M3 spacing violation lies in the readback band, and record, whose figures were
-  REL2's; slack (+2.2 ps at SS, +2.9 ps at FF), clocks and electrical fail there only on rows
-  that the pending list no longer holds. The band is already 71 to 99% full in its top row after
-  placement, before hold repair fills it (T48), so its fix belongs to placement and has not been
-  run.
+- **How REL3 was built.** REL3 began as a clean checkout of commit ba41ec2 with
+  an empty build folder and was resumed at each later commit up to cf82236: make
+  redid only the stages whose inputs changed. Twice, after a change to a
+  procedure file that the clock tree stage reads but whose changed lines none of
+  the built stages had run (commits 4cc6f33 and 0bdc90b), the stages already
+  built were marked up to date with `make -t` instead of being run again; the
+  reasons are written in runs/runs.rst (REL3 resumed). So REL3 is not one
+  uninterrupted `make signoff` at one commit, and no such run has been made.
+- **Bank.** Release run at cf82236 (`make signoff-wcb_bank
+  SIGNOFF_FLAGS=--release`): SIGNOFF PASS, setup +4.9 ps at SS, hold +4.7 ps at
+  FF, static IR drop 0.82% on VDD and 0.60% on VSS, 48.2 mW, port skew 25.6 ps,
+  no route, DRC or LVS violation ([excerpt](runs/signoff_bank_REL3.txt)). Earlier
+  release runs REL1 and REL2 also passed.
+- **Top.** Whole run at e3286db with `--record`: every group passes (setup
+  +3.8 ps at SS, hold +3.6 ps at FF, every port register within 44.4 ps of the
+  mean, clock slew 38.4 ps, no pin over the slew limit, routing, LVS, DRC, IR
+  drop 1.12% on VDD and 1.23% on VSS, 224.7 mW with the four banks); its one
+  failure was a pending row with nothing left under it, which cf82236 removes
+  ([excerpt](runs/signoff_top_REL3.txt)). Release run at cf82236: a first release run at cf82236 ran beside the bank's and failed on the two groups that read the bank's sign-off folder, which the bank's run had emptied (levels, record); every other group passed. The run was started again alone (04:03 UTC) and had not ended when this was written.
+- **Flat timing across both levels.** `make signoff`'s flat timing check on the final netlists and sign-off SPEF of REL3 (each bank copy with the bank's) meets setup and hold in every pin group, mode and corner: worst setup +14.8 ps (BIST inputs at SS), worst hold +21.2 ps (seal outputs at FF). It fails on the budget split: in seven pin groups at SS, and on the reset input at FF, the top's side of a bank pin takes more than the 444.5 ps that the bank's constraints leave it, up to 635.5 ps on the banks' reset input ([table](runs/flat_REL3.txt)). **Open**, below.
+- **Own checks on the final layouts.** X propagation, the scan shift through every chain of both levels (16 in the bank, 80 in the top's netlist with the banks), setup slack at the SRAM pins, the SLVT share and the chain and BIST maps pass on REL3's final layouts; each self-test fails on its broken input as it must. The project's clock slew check has no limit of its own to measure (the sign-off command's clocks group judges clock slew).
 
-Open items that a whole run of the committed flow has shown stand in
-[signoff/pending](signoff/pending) with their figure and cause.
+Open items that the sign-off command judges stand in [signoff/pending](signoff/pending)
+(none now). Open items of the exit checks that the command does not judge are listed
+under "What is closed and what is open".
 
-Layout figures come from the runs that the table names: the bank's from REL2 (its release run at
-commit a8bca70 on the layout that the flow of 0fb902d built), the top's from W11 (commit 6a82b6d),
-and the later top trials from the commits that their rows name. The pictures in runs/ of both
-levels' final layouts and congestion, and of the top's placement, are drawn from REL3's
-layouts at commit 0bdc90b (`make pin-order layout-pictures` in REL3's checkout); the bank's
-placement picture is older. Bench and coverage figures come from `make ci` on
-commit 1f81542 (`make ci` passed again on commit 742e22c), and the mutant figures from `signoff run
---only bench,coverage,mutants` at both levels on commit 78b3278.
+Layout pictures in runs/ are drawn from REL3's layouts (`make pin-order
+layout-pictures` in REL3's checkout; the top's final layout at e3286db differs
+from 0bdc90b's by two cell swaps, and the redrawn pictures are the same). Bench
+and coverage figures come from the sign-off runs of REL3, and `make ci` runs
+bench, coverage and mutants on every commit.
 
 ## RTL freeze
 
@@ -104,35 +63,43 @@ folding ``media_wr_ready`` back into the load logic, so d6e30e5 opens that gate
 on ``media_rd_ready`` alone and forms the media write loads in kept nets
 (T30, design review D11 and D12). The bench passes all 16 items at each step,
 now with random values on the idle host and readback ports (runs B1 and B2,
-review D11). The bank's gate-level simulation passed in REL1 at d46fba4 and in REL2 at a8bca70, and
-the top's in W11 on the RTL of 43dcd87; the change of d6e30e5 has had none.
+review D11). Gate-level simulation of both levels passes on the final
+netlists of REL3, whose RTL includes every step of the change.
 
 ## Targets and results
 
+Figures are from release run REL3 (layouts built up to commit e3286db, sign-off
+runs at e3286db and cf82236) unless the source names another run.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +9.3 ps setup at SS, +4.7 ps hold at FF; top setup -17.9 ps at SS and hold -11.4 ps at FF in REL2; on T47's final layout (T46's route with the threshold-voltage ECO of 9235bb8) sign-off reads +2.2 ps setup at SS, +2.9 ps hold at FF and +10.7 ps at TT in every mode | runs REL2, T47 |
+| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode | REL3 |
+| Port registers | within 44.4 ps of the mean | bank 25.6 ps at SS; top 37.9 ps at SS, 30.5 ps at FF, 0 of 1,927 over | REL3 |
+| Clock slew | at most 60 ps | bank 47.9 ps, top 38.4 ps | REL3 |
+| Signal slew | at most 320 ps | bank 281.5 ps, top 319.8 ps, no pin over | REL3 |
+| Flat timing across both levels | met, with the team's bank budgets | setup and hold met in every pin group, mode and corner (worst +14.8 ps setup, +21.2 ps hold); the top's side overruns the 444.5 ps budget in 7 pin groups, up to 635.5 ps (**open**) | X4, REL3 |
 | Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path, now inside its region | runs R10, T25 |
-| Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, runs REL1, W11 |
-| RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, runs REL1, W11 |
-| Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 | bench `test=workload` |
+| Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, REL3 |
+| RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, REL3 |
+| Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 | bench `test=workload`, REL3 |
 | Readback port to acknowledgment | at most 5 cycles | 5 | bench, top RTL |
 | Drain read to media data beat | at most 6 cycles | 3 to 4 | bench, top RTL |
 | BIST on all 25 macros | under 30,000 cycles, flags a forced bit | 10,243 cycles; with bits forced in bank 0's mask, bank 1's tag and bank 2's data SRAM 1, flags those three only | bench `test=bist`, `test=bist_fault` |
-| Scan chains | at most 700 flops, one level and clock each | bank 16 chains of 511 or 512, top 15 of 464 or 465 on `clk_core` and 1 of 109 on `clk_fab` | [chain maps](doc/) |
+| Scan chains | at most 700 flops, one level and clock each | bank 16 chains of 511 or 512, top 15 of 464 or 465 on `clk_core` and 1 of 109 on `clk_fab`; every chain shifts as mapped on the final netlists | [chain maps](doc/), REL3's own checks |
 | Bank starting utilization | 53% | 52.9% | `make check-floorplan-wcb_bank` |
-| Outline at RTL freeze | bank at most 26,670 um2, top at most 174,105 um2 | 26,669 um2 and 174,102 um2 | runs REL1, W11 |
+| Outline at RTL freeze | bank at most 26,670 um2, top at most 174,105 um2 | 26,669 um2 and 174,102 um2 | REL3 |
 | Channels between banks | at most 12 um | 10.08 um | `make floorplan-wcb_top`, run P9 |
 | Keep-out 30 x 30 um, 5 um halo, M1 to M7 | clear | clear at placement | `make check-floorplan-wcb_top` |
-| Routing layers | bank M1 to M6, top M1 to M7 | routed on those layers | runs REL1, W11 |
-| Detailed route violations | none | 0 at both levels after their ECO stages (REL2); the late ECO left 9 at one spot beside the north edge in T42, 0 with the band thinned in T45, and 3 in T46, whose thinning keeps hold-critical cells; sign-off's routing group counts 1 on that layout (T47, **open**) | runs REL2, T42, T45, T46, T47 |
-| GDS and hand-off views | both levels | GDS of both filled levels; SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists, both abstracts, each read back in its stage; the pin order of both levels in `doc/` | runs REL1, W11 |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.18% on VDD, 1.30% on VSS with the channel rails fed (W11: 7.40% on VDD) | runs REL2, W11 |
-| Power at sign-off's corner | reported | bank 48.2 mW; top 224.3 mW with the four banks | run REL2 |
-| SLVT share | at most 35% | 1.2% of the cells, on W9's bank and W10's top | run C3 |
-| Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,880 placed | `make synth`, run REL2 |
-| Cells, top (planned 17,000) | estimate | 29,367 synthesized at d6e30e5 (29,240 at 43dcd87); 50,070 instances in W11's final netlist, 7,673 of them tap cells and 5,644 HB4 delay cells | `make synth`, runs T30, W11 |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars; top: SIGNOFF FAIL in REL2 (slack, clocks, electrical), and on T47's layout only routing (1 violation) and record fail besides rows since removed | runs REL2, T47 |
+| Routing layers | bank M1 to M6, top M1 to M7 | no net above them | REL3 |
+| Detailed route violations | none | 0 at both levels | REL3 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | REL3 |
+| GDS and hand-off views | both levels | GDS of both filled levels (the top's with the bank merged); SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists and both abstracts, each read back in its stage; the pin order of both levels in `doc/` | REL3 |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.12% on VDD, 1.23% on VSS | REL3 |
+| Power at sign-off's corner | reported | bank 48.2 mW; top 224.7 mW with the four banks | REL3 |
+| SLVT share | at most 35% | bank 1.0% (507 of 49,944 cells); top 1.8% outside the banks, 1.2% with them (2,798 of 242,657) | REL3's own checks |
+| Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,944 placed in the final layout | REL3 |
+| Cells, top (planned 17,000) | estimate | 29,254 synthesized, 42,881 placed in the final layout outside the banks | REL3 |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars at cf82236; top: every group passes in the whole run at e3286db but the removed pending row; release run at cf82236 not ended | REL3 |
 
 The planned cell counts do not hold. The bank holds about 8,200 flops, 4,268 of
 them in its six-line input queue, and the top about 7,200 at eight verify
@@ -148,74 +115,45 @@ from 40,130 to 39,758 with its logic proved unchanged.
 Closed: the specification with its derived sizes and budgets, the interface,
 the design review tables, both protocol models (pass, and every design rule
 switched off gives a counterexample), the Python reference model, the full
-RTL, the twelve-run bench (all pass, with random values on the idle host
-and readback ports) with the retire goal met, the mutants of both levels, coverage in CI,
-constraints by mode for both levels, and the own checks listed below with
-their self-tests. The bank is rebuilt from an empty build folder by the
-release runs REL1 and REL2 and signed off with the release bars. At the top, the release run REL2
-passes LVS, DRC (on the new grid), power, the grid, gate-level simulation, crossings,
-equivalence, macros, corners, parasitics and the constraints, and the top's views (Liberty at three
-corners, SPEF, SDC, netlist and its own abstract) are built and read back.
+RTL, the twelve-run bench (all pass, with random values on the idle host and
+readback ports) with the retire goal met, the mutants of both levels, coverage
+in CI, constraints by mode for both levels, and the own checks listed below
+with their self-tests. Both levels are built to GDS and hand-off views by the
+committed flow. The bank ends in SIGNOFF PASS with the release bars in REL3;
+the top's whole run at e3286db passes every group, and its release run at cf82236 had not ended when this was written.
 
-Open. The top's last whole run of the committed flow is REL2; the runs named
-below are trials of single stages since, on REL2's layout.
+Open:
 
-- Timing, slew and the port window of the top, which REL2 missed (setup
-  -17.9 ps at SS, hold -11.4 ps at FF, 5 pins over the slew limit, 48 port
-  registers outside the window), pass sign-off's groups on T47's final layout:
-  setup +2.2 ps at SS, hold +2.9 ps at FF, no slew pin over, every port
-  register inside 44.4 ps. The late ECO (port window, slew, hold, tile
-  thinning, whole route) and the threshold-voltage ECO with its hold step
-  made that layout from REL2's, so these rows are gone from the pending list.
-  They stand on trials of single stages until a whole run of the committed
-  flow reads them.
-- Route violations after the late ECO's whole route, at the M5 core straps'
-  via stacks where they cross the readback input band beside the north edge
-  (x = 248.7 um in T37 and T42, 259.5 um in T46). Thinning the band's tiles
-  before the route routed T45 clean; with the hold-critical cells kept in
-  place (T46) one violation stays, which sign-off's routing group counts on
-  T47's layout. The band's top row is already 71 to 99% full after placement
-  (T48), so a density limit or padding for the readback input registers at
-  placement, judged at the clock tree and global route, is the next attempt;
-  it has not been run. The rounds that routed the leftover nets again made
-  more violations every time (T37, T42, T46), and the late ECO no longer runs
-  them.
+- **Flat timing budgets.** Flat timing across both levels meets setup and hold
+  in every pin group, mode and corner, but the top's side of a bank pin takes
+  more than the 444.5 ps that the bank's constraints leave it, in seven pin
+  groups at SS in `func` and `bist` mode: the reset input (635.5 ps from a
+  register at the spine's middle to bank 0's pin at the north end of its spine
+  edge), the BIST inputs (597.5 ps, one register feeding all four banks), the
+  merge inputs (593.5 ps, from the host registers beside the south pins over
+  about 460 um of spine), the drain outputs (600.4 ps after the pin), and the
+  drain request, flush and seal inputs (459 to 466 ps); at FF the reset input
+  (451.1 ps). The bank's side of those pins takes 143 to 332 ps, so the sum
+  meets the period, and the own check fails on the split. The top's repair
+  times through the bank's timing views, which carry the bank's real arcs, so
+  the flow does not hold the top to the budget. The next attempt is either
+  timing views that carry the budget at the bank's pins, or budgets set by
+  interface from the floorplan's wire lengths with the bank signed off again;
+  both rebuild the top from its clock tree stage. Not run (X4 and
+  runs/runs.rst, "REL3 at cf82236").
+- **One uninterrupted release run.** REL3 was resumed across commits (see the
+  status above); a `make signoff` from a clean checkout of one commit to the
+  end has not been made.
+- **Readback band fill.** The band of readback input registers and their hold
+  delay cells beside the north edge fills its top row to 71 to 99% after
+  placement (T48). REL3's late ECO thins the fullest tiles and its whole route
+  ended clean, but T42 and T46 left 9 and 1 violations at the same band; a
+  density limit or padding there at global placement has not been run.
 - Two gates of the media write drive nothing: synthesis kept the nets
-  ``line_if_ready`` and ``line_if_waiting`` as asked but copied their logic
-  into their one reader (T34's views). Their keep can go in the next RTL
-  change.
-- Flat timing across the bank boundary on W11's layouts (run X3) fails in 10
-  pin groups, among them the setup of the bank's BIST, drain queue, ingress
-  and reset inputs and of its drain outputs at SS; the check's table beyond
-  its summary line was not kept, so which of them miss slack and which only
-  overrun the top's half of the period is not recorded (X2 on W10's layouts
-  met slack in every group and overran four budgets).
-- Release 1.0 is not made, and the design is not signed off. The release run
-  REL2 (commit a8bca70, from a clean checkout and an empty build folder) signed
-  off the bank and ended in SIGNOFF FAIL at the top (slack, clocks,
-  electrical). The release run REL3 began at commit ba41ec2 in a clean
-  checkout and was resumed at later commits, with make redoing only the
-  stages whose inputs changed; its last build is at commit 0bdc90b. Its
-  bank's release run ends in SIGNOFF PASS there (+4.9 ps setup at SS, +4.7 ps
-  hold at FF). Its top was routed, and its late ECO's whole route ended with
-  no violation; after the threshold-voltage ECO the flow's timer reads setup
-  +3.1 ps at SS, hold +3.6 ps at FF, every port register inside the window,
-  and one pin 1.6 ps over the slew limit (`u_host_if.ing_data[282]` D), which
-  the slew step of commit 9e3daf5 clears on the same database (T49). The
-  top's release run did not start: `make signoff SIGNOFF_FLAGS="--release
-  --record"` asked for both, which the sign-off command refuses ("CI and
-  releases compare figures with the record; write it in a run of your own").
-  The own checks that followed pass on REL3's final layouts at both levels
-  (scan shift through every chain, X propagation, SRAM slack, SLVT share, the
-  maps), but flat timing could not run without the top's sign-off run. A
-  whole run of the top with `--record` on REL3's layout passes every group
-  that had ended at landing (slack, clocks, LVS, DRC, IR drop, power and the
-  rest) but electrical, which fails on that one slew pin (321.6 ps); its
-  routing group, record and flat timing had not ended
-  ([runs/runs.rst](runs/runs.rst), REL3 resumed). Two procedures that the clock tree stage also reads were mended on
-  the way (a pin look-up and a hold-mend cost), and the stages built before
-  them were marked up to date rather than run again, with the reason in
-  runs/runs.rst (REL3 resumed).
+  `line_if_ready` and `line_if_waiting` as asked but copied their logic into
+  their one reader. Their keep can go in the next RTL change.
+- Every timing figure rests on typical-only SRAM views, derated by 10%.
+- The layout pictures draw neither the power straps nor the fill.
 
 Commit 78b3278 answers five of the surviving mutants with stronger bench runs
 (`bist_fault` now forces a bit in three macros of three banks, and `core_reset`,
@@ -268,7 +206,12 @@ bank and then the top, and runs the own checks with flat timing on the
 extracted layouts and their self-tests. A level counts as signed off only if
 its run ends in SIGNOFF PASS. With `SIGNOFF_FLAGS=--release` the level runs are
 release runs, and `make release` runs the release bars on finished levels. It
-runs outside CI and takes several hours. `THREADS` (default 4) sets the threads of each OpenROAD session.
+runs outside CI and takes several hours. The sign-off command compares a
+release run's figures with `runs/signoff.csv`, and refuses `--release` and
+`--record` together, so a level whose figures moved gets a run with
+`SIGNOFF_FLAGS=--record` first, and its file is committed before the release
+run. The top's run reads the bank's sign-off folder, which the bank's run
+empties when it starts: never run the two at the same time (REL3). `THREADS` (default 4) sets the threads of each OpenROAD session.
 
 Tools: the machine's `signoff` command is the project's sign-off and only
 SIGNOFF PASS counts as signed off. The flow uses Yosys with read_slang,
