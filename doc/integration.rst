@@ -337,24 +337,20 @@ bit of BIST_FAIL.
 Open items
 ==========
 
-The block is not signed off. The bank is: rebuilt from an empty build folder
-by the release runs REL1 and REL2 of ``runs/runs.rst``, its release run ends
-in SIGNOFF PASS. The top's last whole run (W11) passes routing, DRC, LVS,
-power, the grid and the netlist checks, and the following items are open,
-each listed in ``signoff/pending``. The RTL, the clock tree and the grid have
-changed since W11, and the runs record gives the trials' figures.
+In the release run REL3 of ``runs/runs.rst``, the bank ends in SIGNOFF PASS
+with the release bars at commit cf82236, and the top's whole run at commit
+e3286db passes every group: setup and hold in every mode at SS, TT and FF,
+the port window and clock slew, the slew limit, routing, LVS, DRC and static
+IR drop. The top's release run at cf82236 had not ended when this was
+written. These items stay open:
 
-* Setup misses by 112.2 ps at SS in W11, on the readback input paths and
-  ``media_wr_ready``. The later RTL and flow meet setup at the tree stage and
-  read -1.0 ps at global route (T35).
-* Hold misses by 10.8 ps at SS and 10.0 ps at FF in W11 on host data inputs,
-  and 9 pins exceed the 320 ps slew limit at the same registers.
-* One port register (``ack_addr[3]``) stands 54.8 ps from the mean at SS in
-  W11, against 44.4 ps. The budgets in the timing tables above count from
-  that mean, so a port register that is late takes the difference from your
-  side of the path. At the tree stage of the later flow every port register
-  is inside the window (T35, REL2); no routed layout of it has been timed.
-* The static IR drop on VDD reads 7.40% in W11 in the last cell row of the
-  channel between the eastern banks, against the top's 2.0%. The grid of the
-  later flow feeds that row, and W11's layout with it reads 0.888% (G1).
+* Flat timing across both levels meets setup and hold in every pin group,
+  but the block's side of the bank pins overruns the half period that the
+  bank's constraints leave it, in seven pin groups (up to 635.5 ps at SS on
+  the banks' reset input), while the bank's side takes less than its half.
+  The block's own timing is met by sign-off and by flat timing alike; the
+  bank's budgets just do not describe this top, so a later change to either
+  level must be timed flat.
 * Every timing figure rests on typical-only SRAM views, derated by 10%.
+* The release run was resumed at later commits rather than run once from a
+  clean checkout to the end; ``runs/runs.rst`` gives each step.
