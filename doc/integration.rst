@@ -337,12 +337,10 @@ bit of BIST_FAIL.
 Open items
 ==========
 
-In the release run REL3 of ``runs/runs.rst``, the bank ends in SIGNOFF PASS
-with the release bars at commit cf82236, and the top's whole run at commit
-e3286db passes every group: setup and hold in every mode at SS, TT and FF,
-the port window and clock slew, the slew limit, routing, LVS, DRC and static
-IR drop. The top's release run at cf82236 had not ended when this was
-written. These items stay open:
+Both levels end in SIGNOFF PASS with the release bars in the release run REL3
+of ``runs/runs.rst`` at commit cf82236, release 1.0: setup and hold in every
+mode at SS, TT and FF, the port window and clock slew, the slew limit,
+routing, LVS, DRC and static IR drop. These items stay open:
 
 * Flat timing across both levels meets setup and hold in every pin group,
   but the block's side of the bank pins overruns the half period that the

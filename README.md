@@ -10,7 +10,7 @@ with 25 SRAM macros, memory BIST and full scan.
 
 ![Routed and filled top level (release run REL3, layout built at commit e3286db): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status: the bank is signed off with the release bars at commit cf82236; the top's whole run at e3286db passes every group, and its release run at cf82236 was running when this was written, so release 1.0 is not yet marked. The design is not signed off against all the exit checks either way: flat timing across both levels meets setup and hold in every mode and corner, but the top's side of the bank's pins overruns the budget that the bank was signed off with, in seven pin groups, so the own flat timing check fails.** Figures below are from release run REL3 unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db" and "REL3 at cf82236").
+**Status: release 1.0 is commit cf82236. Both levels end in SIGNOFF PASS with the release bars there (release run REL3). The design is not signed off against all the exit checks: flat timing across both levels meets setup and hold in every mode and corner, but the top's side of the bank's pins overruns the budget that the bank was signed off with, in seven pin groups, so the own flat timing check fails.** Figures below are from release run REL3 unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db" and "REL3 at cf82236").
 
 - **How REL3 was built.** REL3 began as a clean checkout of commit ba41ec2 with
   an empty build folder and was resumed at each later commit up to cf82236: make
@@ -30,7 +30,7 @@ with 25 SRAM macros, memory BIST and full scan.
   mean, clock slew 38.4 ps, no pin over the slew limit, routing, LVS, DRC, IR
   drop 1.12% on VDD and 1.23% on VSS, 224.7 mW with the four banks); its one
   failure was a pending row with nothing left under it, which cf82236 removes
-  ([excerpt](runs/signoff_top_REL3.txt)). Release run at cf82236: a first release run at cf82236 ran beside the bank's and failed on the two groups that read the bank's sign-off folder, which the bank's run had emptied (levels, record); every other group passed. The run was started again alone (04:03 UTC) and had not ended when this was written.
+  ([excerpt](runs/signoff_top_REL3.txt)). Release run at cf82236: SIGNOFF PASS with the release bars ([excerpt](runs/signoff_top_REL3_release.txt)), run alone in a second checkout of cf82236 whose build folder holds hard links to REL3's files, after a first release run beside the bank's had read the bank's sign-off folder while that run had emptied it (levels and record failed there).
 - **Flat timing across both levels.** `make signoff`'s flat timing check on the final netlists and sign-off SPEF of REL3 (each bank copy with the bank's) meets setup and hold in every pin group, mode and corner: worst setup +14.8 ps (BIST inputs at SS), worst hold +21.2 ps (seal outputs at FF). It fails on the budget split: in seven pin groups at SS, and on the reset input at FF, the top's side of a bank pin takes more than the 444.5 ps that the bank's constraints leave it, up to 635.5 ps on the banks' reset input ([table](runs/flat_REL3.txt)). **Open**, below.
 - **Own checks on the final layouts.** X propagation, the scan shift through every chain of both levels (16 in the bank, 80 in the top's netlist with the banks), setup slack at the SRAM pins, the SLVT share and the chain and BIST maps pass on REL3's final layouts; each self-test fails on its broken input as it must. The project's clock slew check has no limit of its own to measure (the sign-off command's clocks group judges clock slew).
 
@@ -99,7 +99,7 @@ runs at e3286db and cf82236) unless the source names another run.
 | SLVT share | at most 35% | bank 1.0% (507 of 49,944 cells); top 1.8% outside the banks, 1.2% with them (2,798 of 242,657) | REL3's own checks |
 | Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,944 placed in the final layout | REL3 |
 | Cells, top (planned 17,000) | estimate | 29,254 synthesized, 42,881 placed in the final layout outside the banks | REL3 |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars at cf82236; top: every group passes in the whole run at e3286db but the removed pending row; release run at cf82236 not ended | REL3 |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars at cf82236; top: SIGNOFF PASS with the release bars at cf82236 | REL3 |
 
 The planned cell counts do not hold. The bank holds about 8,200 flops, 4,268 of
 them in its six-line input queue, and the top about 7,200 at eight verify
@@ -120,7 +120,7 @@ readback ports) with the retire goal met, the mutants of both levels, coverage
 in CI, constraints by mode for both levels, and the own checks listed below
 with their self-tests. Both levels are built to GDS and hand-off views by the
 committed flow. The bank ends in SIGNOFF PASS with the release bars in REL3;
-the top's whole run at e3286db passes every group, and its release run at cf82236 had not ended when this was written.
+so does the top (its release run at cf82236).
 
 Open:
 
