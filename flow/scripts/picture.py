@@ -1,7 +1,9 @@
 # Layout picture
 import os
 import re
+import struct
 import sys
+import zlib
 
 import klayout.db as db
 import klayout.lay as lay
@@ -32,14 +34,20 @@ for lef in lefs + partition_lefs:
                 name = None
 print(f"picture: {len(masters)} LEF macros")
 
-# Read die, components and blockages, skipping the wiring sections
+# Read die, components, blockages and power straps, skipping the signal wiring
+congestion = os.environ.get("CONGESTION")
 design = "?"
 units = 1000
 die = None
-cells = []
+cells = 0
+fill_cells = 0
 macros = []
 blockages = []
-skipped = (b"PROPERTYDEFINITIONS", b"NONDEFAULTRULES", b"VIAS", b"PINS", b"FILLS", b"SPECIALNETS", b"NETS")
+straps = {}
+strap_nets = set()
+skipped = (b"PROPERTYDEFINITIONS", b"NONDEFAULTRULES", b"VIAS", b"PINS", b"FILLS", b"NETS")
+if congestion:
+    skipped += (b"SPECIALNETS",)
 orientations = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 with open(os.environ["DEF"], "rb") as text:
@@ -59,8 +67,26 @@ with open(os.environ["DEF"], "rb") as text:
         elif keyword == b"DIEAREA":
             points = [int(word) for word in words if word.lstrip(b"-").isdigit()]
             xs, ys = points[0::2], points[1::2]
-            die = db.Box(min(xs), min(ys), max(xs), max(ys))
+            die_left, die_bottom = min(xs), min(ys)
+            die = db.Box(die_left, die_bottom, max(xs), max(ys))
+
+            # Bin the cell area into square tiles
+            tile = max(die.width(), die.height()) / 90
+            columns = int(die.width() // tile) + 1
+            rows = int(die.height() // tile) + 1
+            area = [[0.0] * columns for _ in range(rows)]
+            fill_area = [[0.0] * columns for _ in range(rows)]
         elif keyword == b"COMPONENTS":
+            if die is None:
+                sys.exit("picture: no DIEAREA ahead of the COMPONENTS in the DEF")
+            kinds = {}
+            for name, (width, height, kind) in masters.items():
+                kind = kind or ""
+                if kind in ("CORE SPACER", "CORE WELLTAP") or kind.startswith("ENDCAP"):
+                    kind = "fill"
+                else:
+                    kind = "logic" if kind.startswith("CORE") else "macro"
+                kinds[name.encode()] = (round(width * units), round(height * units), kind)
             statement = []
             for line in text:
                 if line.startswith(b"END COMPONENTS"):
@@ -69,26 +95,61 @@ with open(os.environ["DEF"], "rb") as text:
                 if not statement or statement[-1] != b";":
                     continue
                 words, statement = statement, []
-                master = masters.get(words[2].decode())
+                master = kinds.get(words[2])
                 if master is None:
                     sys.exit(f"picture: no LEF macro for {words[2].decode()}")
-                if master[2] in ("CORE SPACER", "CORE WELLTAP") or master[2].startswith("ENDCAP"):
-                    continue
                 for status in (b"PLACED", b"FIXED", b"COVER"):
                     if status in words:
                         at = words.index(status)
                         break
                 else:
                     continue
-                x, y, orientation = int(words[at + 2]), int(words[at + 3]), words[at + 5].decode()
-                width, height = round(master[0] * units), round(master[1] * units)
-                if orientation in ("W", "E", "FW", "FE"):
+                x, y, orientation = int(words[at + 2]), int(words[at + 3]), words[at + 5]
+                width, height, kind = master
+                if orientation in (b"W", b"E", b"FW", b"FE"):
                     width, height = height, width
-                box = db.Box(x, y, x + width, y + height)
-                if master[2].startswith("CORE"):
-                    cells.append(box)
+                if kind != "macro":
+                    row = min(max(int((y + height / 2 - die_bottom) // tile), 0), rows - 1)
+                    column = min(max(int((x + width / 2 - die_left) // tile), 0), columns - 1)
+                    if kind == "fill":
+                        fill_area[row][column] += width * height
+                        fill_cells += 1
+                    else:
+                        area[row][column] += width * height
+                        cells += 1
                 else:
+                    box = db.Box(x, y, x + width, y + height)
+                    orientation = orientation.decode()
                     macros.append((words[1].decode(), words[2].decode(), orientations[orientation], box))
+        elif keyword == b"SPECIALNETS":
+            # Keep the stripes and rings, and leave out the followpin rails, vias and patches
+            for line in text:
+                if line.startswith(b"END SPECIALNETS"):
+                    break
+                words = line.split()
+                if words[:1] == [b"-"]:
+                    net = words[1].decode()
+                    continue
+                if words[:1] == [b"NEW"]:
+                    words = words[1:]
+                elif words[:2] in ([b"+", b"ROUTED"], [b"+", b"FIXED"], [b"+", b"COVER"]):
+                    words = words[2:]
+                else:
+                    continue
+                if len(words) < 2 or not words[1].isdigit() or words[1] == b"0":
+                    continue
+                if b"FOLLOWPIN" in words or b"DRCFILL" in words:
+                    continue
+                layer, half = words[0].decode(), int(words[1]) // 2
+                points = []
+                for at, word in enumerate(words):
+                    if word == b"(":
+                        x, y = words[at + 1], words[at + 2]
+                        points.append((int(x) if x != b"*" else points[-1][0], int(y) if y != b"*" else points[-1][1]))
+                for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                    box = db.Box(min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
+                    straps.setdefault(layer, []).append(box)
+                    strap_nets.add(net)
         elif keyword == b"BLOCKAGES":
             for line in text:
                 if line.startswith(b"END BLOCKAGES"):
@@ -98,7 +159,10 @@ with open(os.environ["DEF"], "rb") as text:
                     blockages.append(db.Box(*points[-4:]))
 if die is None:
     sys.exit("picture: no DIEAREA in the DEF")
-print(f"picture: {design}, {len(cells)} cells, {len(macros)} macros, {len(blockages)} blockages")
+print(f"picture: {design}, {cells} cells, {fill_cells} fill cells, {len(macros)} macros, {len(blockages)} blockages")
+strap_layers = sorted(straps, key=lambda name: int(re.sub(r"\D", "", name) or 0))
+if straps:
+    print("picture: straps " + ", ".join(f"{name} {len(straps[name])}" for name in strap_layers))
 
 # Fix the scale so that the bitmap font keeps its size in pixels
 picture_width = int(os.environ["PICTURE_WIDTH"])
@@ -135,18 +199,10 @@ def label(text, x, y, align=db.Text.HAlignCenter):
     shapes("text").insert(marker)
 
 
-# Bin the placed cell area into square tiles
-tile = max(die.width(), die.height()) / 90
-columns = int(die.width() // tile) + 1
-rows = int(die.height() // tile) + 1
-area = [[0.0] * columns for _ in range(rows)]
-for box in cells:
-    center = box.center()
-    row = min(max(int((center.y - die.bottom) // tile), 0), rows - 1)
-    column = min(max(int((center.x - die.left) // tile), 0), columns - 1)
-    area[row][column] += box.area()
+# Shade each tile by its logic area, or tint it when fill covers it
 levels = [(0.05, "density1"), (0.25, "density2"), (0.50, "density3"), (0.75, "density4")]
-congestion = os.environ.get("CONGESTION")
+fill_level = 0.25
+fill_tiles = 0
 if not congestion:
     for row in range(rows):
         for column in range(columns):
@@ -160,6 +216,10 @@ if not congestion:
                 if share >= limit:
                     shapes(name).insert(tile_box)
                     break
+            else:
+                if fill_area[row][column] / tile_box.area() >= fill_level:
+                    shapes("fill").insert(tile_box)
+                    fill_tiles += 1
 
 # Mark the busy, full and overflowing gcells of a global route instead
 if congestion:
@@ -202,17 +262,28 @@ for polygon in keepout.merged().each():
     label("keep-out", box.right + 2 * pitch, box.center().y, align=db.Text.HAlignLeft)
 shapes("die").insert(die)
 
+# Draw each strap as a line one pixel wide at most, because wide straps at a fine pitch
+# would otherwise tint the whole die
+for name in strap_layers:
+    for box in straps[name]:
+        if box.width() > pitch and box.height() > pitch:
+            shapes("straps").insert(box)
+        elif box.width() < box.height():
+            shapes("straps").insert(db.Box(box.center().x, box.bottom, box.center().x, box.top))
+        else:
+            shapes("straps").insert(db.Box(box.left, box.center().y, box.right, box.center().y))
+
 # Write the title and the legend
 stage = os.path.splitext(os.path.basename(os.environ["DEF"]))[0]
-title = f"{design} {stage}: die {die.width() / units:.1f} x {die.height() / units:.1f} um, {len(cells):,} cells"
+title = f"{design} {stage}: die {die.width() / units:.1f} x {die.height() / units:.1f} um, {cells:,} cells"
 top_line = frame.top - 12 * pitch
 label(title, frame.left + border * pitch, top_line, db.Text.HAlignLeft)
 if congestion:
     subtitle = f"routing usage per {gcell / units:.2f} um gcell, global route estimate"
     key = [("busy", "usage >= 70%"), ("full", ">= 90%"), ("over", "> 100%")]
 else:
-    subtitle = f"cell area per {tile / units:.1f} um tile, fill and taps left out"
-    key = [(name, f">= {limit:.0%}") for limit, name in levels]
+    subtitle = f"logic area per {tile / units:.1f} um tile, signal wires not drawn"
+    key = [(name, f">= {limit:.0%}") for limit, name in levels] + [("fill", "fill")][:1 if fill_tiles else 0]
 label(subtitle, frame.left + border * pitch, top_line - line_height, db.Text.HAlignLeft)
 x = frame.left + border * pitch
 y = frame.bottom + (foot - 12) * pitch
@@ -225,41 +296,105 @@ for name, text in key:
     x += 13 * pitch + (len(text) + 2) * character
 x = frame.left + border * pitch
 y -= line_height
-for name, text in [("macros", "macro"), ("blockages", "keep-out")][:2 if blockages else 1]:
-    shapes(name).insert(db.Box(round(x), round(y - 5 * pitch), round(x + 10 * pitch), round(y + 5 * pitch)))
+key = [("macros", "macro")] + [("blockages", "keep-out")][:1 if blockages else 0]
+if straps and not congestion:
+    key.append(("straps", f"{'/'.join(sorted(strap_nets))} straps {strap_layers[0]}-{strap_layers[-1]}"))
+for name, text in key:
+    if name == "straps":
+        for step in (-4, 0, 4):
+            line_x, line_y = round(x + (5 + step) * pitch), round(y + step * pitch)
+            shapes(name).insert(db.Box(line_x, round(y - 5 * pitch), line_x, round(y + 5 * pitch)))
+            shapes(name).insert(db.Box(round(x), line_y, round(x + 10 * pitch), line_y))
+    else:
+        shapes(name).insert(db.Box(round(x), round(y - 5 * pitch), round(x + 10 * pitch), round(y + 5 * pitch)))
     label(text, x + 13 * pitch, y, db.Text.HAlignLeft)
     x += 13 * pitch + (len(text) + 2) * character
-label("power grid and wires not drawn", x, y, db.Text.HAlignLeft)
+if congestion or not straps:
+    label("power grid and wires not drawn" if congestion else "power grid not drawn", x, y, db.Text.HAlignLeft)
 
-# Draw the tiles warm, macros blue, blockages hatched and text over white plates
+# Draw the tiles warm, fill grey-green, macros blue, blockages hatched and text over white plates
 view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "true")
-# Draw text in the view's text colour and keep the text layer white, because the
-# view marks each text origin with a dot in the layer colour
-view.set_config("text-color", "#000000")
 view.set_config("text-lazy-rendering", "false")
 view.show_layout(picture, False)
-view.clear_layers()
-styles = {"density1": ("#fbe7c6", "#fbe7c6", 0, 0), "density2": ("#f6c27a", "#f6c27a", 0, 0),
+view.max_hier()
+# Draw text in the view's text colour and keep the text layer white, because the
+# view marks each text origin with a dot in the layer colour
+styles = {"fill": ("#dcebd2", "#dcebd2", 0, 0),
+          "density1": ("#fbe7c6", "#fbe7c6", 0, 0), "density2": ("#f6c27a", "#f6c27a", 0, 0),
           "density3": ("#e88a3c", "#e88a3c", 0, 0), "density4": ("#b8501c", "#b8501c", 0, 0),
           "busy": ("#f0e040", "#f0e040", 0, 0), "full": ("#f09020", "#f09020", 0, 0),
-          "over": ("#d00000", "#d00000", 0, 0),
+          "over": ("#d00000", "#d00000", 0, 0), "straps": ("#6a3d9a", "#6a3d9a", 0, 0),
           "macros": ("#dbe5f3", "#24529a", 0, 2), "blockages": ("#606060", "#303030", 5, 1),
           "die": ("#000000", "#000000", 1, 1), "plates": ("#ffffff", "#ffffff", 0, 0),
           "text": ("#ffffff", "#ffffff", 1, 1)}
-for name in styles:
-    if name not in layers:
-        continue
-    fill, outline, dither, width = styles[name]
-    node = lay.LayerPropertiesNode()
-    node.source = f"{picture.get_info(layers[name]).layer}/0"
-    node.fill_color = 0xff000000 | int(fill[1:], 16)
-    node.frame_color = 0xff000000 | int(outline[1:], 16)
-    node.dither_pattern = dither
-    node.width = width
-    view.insert_layer(view.end_layers(), node)
-view.max_hier()
-view.save_image_with_options(os.environ["PICTURE"], picture_width, picture_height, 0, 1, 0, frame * picture.dbu, False)
-print(f"picture: {os.environ['PICTURE']}")
+strap_alpha = 0.16
+
+
+def render(names, background, text_color):
+    view.set_config("background-color", background)
+    view.set_config("text-color", text_color)
+    view.clear_layers()
+    for name in names:
+        if name not in layers:
+            continue
+        fill, outline, dither, width = names[name]
+        node = lay.LayerPropertiesNode()
+        node.source = f"{picture.get_info(layers[name]).layer}/0"
+        node.fill_color = 0xff000000 | int(fill[1:], 16)
+        node.frame_color = 0xff000000 | int(outline[1:], 16)
+        node.dither_pattern = dither
+        node.width = width
+        view.insert_layer(view.end_layers(), node)
+    return view.get_pixels_with_options(picture_width, picture_height, 0, 1, 0, frame * picture.dbu)
+
+
+image = render({name: style for name, style in styles.items() if name != "straps"}, "#ffffff", "#000000")
+data = bytearray(image.to_bytes())
+pixels = memoryview(data)[8:].cast("I")
+
+# Blend the straps in where no outline, hatch or label lies over them, which a second
+# picture marks with the straps white and everything drawn after them black
+if "straps" in layers:
+    mask = {}
+    for name in list(styles)[list(styles).index("straps"):]:
+        fill, outline, dither, width = styles[name]
+        if name == "straps":
+            mask[name] = ("#ffffff", "#ffffff", dither, width)
+        else:
+            mask[name] = ("#000000", "#000000", 1 if name == "macros" else dither, width)
+    covered = memoryview(render(mask, "#000000", "#000000").to_bytes()[8:]).cast("I")
+    strap = [int(styles["straps"][0][at:at + 2], 16) for at in (1, 3, 5)]
+    blended = {}
+    for at, mark in enumerate(covered):
+        if mark & 0xffffff != 0xffffff:
+            continue
+        base = pixels[at]
+        if base not in blended:
+            mixed = [round(((base >> shift) & 0xff) * (1 - strap_alpha) + channel * strap_alpha)
+                     for shift, channel in zip((16, 8, 0), strap)]
+            blended[base] = 0xff000000 | (mixed[0] << 16) | (mixed[1] << 8) | mixed[2]
+        pixels[at] = blended[base]
+
+
+def chunk(kind, body):
+    return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body))
+
+
+# Write the few flat colours as an indexed PNG to keep the file small
+palette = list(dict.fromkeys(pixels))
+if len(palette) > 256:
+    pixels.release()
+    lay.PixelBuffer.from_bytes(bytes(data)).write_png(os.environ["PICTURE"])
+else:
+    index = {color: at for at, color in enumerate(palette)}
+    scanlines = b"".join(b"\0" + bytes(index[color] for color in pixels[row * picture_width:(row + 1) * picture_width])
+                         for row in range(picture_height))
+    with open(os.environ["PICTURE"], "wb") as png:
+        png.write(b"\x89PNG\r\n\x1a\n")
+        png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", picture_width, picture_height, 8, 3, 0, 0, 0)))
+        png.write(chunk(b"PLTE", b"".join(struct.pack(">I", color)[1:] for color in palette)))
+        png.write(chunk(b"IDAT", zlib.compress(scanlines, 9)))
+        png.write(chunk(b"IEND", b""))
+print(f"picture: {os.environ['PICTURE']}, {len(palette)} colours")

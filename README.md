@@ -153,7 +153,6 @@ Open:
   `line_if_ready` and `line_if_waiting` as asked but copied their logic into
   their one reader. Their keep can go in the next RTL change.
 - Every timing figure rests on typical-only SRAM views, derated by 10%.
-- The layout pictures draw neither the power straps nor the fill.
 
 Commit 78b3278 answers five of the surviving mutants with stronger bench runs
 (`bist_fault` now forces a bit in three macros of three banks, and `core_reset`,
