@@ -90,7 +90,7 @@ openroad_python = $(OPENROAD) -python -no_splash -exit -threads $(THREADS)
 # Keep every stage's database for the next run and for inspection
 .NOTINTERMEDIATE: build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/scan.odb \
   build/%/placed.odb build/%/scan_chains.txt build/%/reports/route_estimate.rpt build/%/cts.odb \
-  build/%/global_route.odb build/%/routed.odb build/%/eco.odb build/%/timing_eco.odb build/wcb_top/late_eco.odb build/%/vt_eco.odb build/%/final.odb build/%/final.def build/%/final.v build/%/views/done
+  build/%/global_route.odb build/%/routed.odb build/%/eco.odb build/%/timing_eco.odb build/wcb_top/budget_eco.odb build/wcb_top/late_eco.odb build/%/vt_eco.odb build/%/final.odb build/%/final.def build/%/final.v build/%/views/done
 
 $(PNR_LEVELS:%=floorplan-%): floorplan-%: build/%/floorplan.odb
 $(PNR_LEVELS:%=pdn-%): pdn-%: build/%/pdn.odb
@@ -229,6 +229,28 @@ build/%/timing_eco.odb: build/%/eco.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(PNR
 
 build/wcb_top/timing_eco.odb: $(PNR_SCRIPTS)/clock_report.tcl
 
+# Budget ECO of the top on the timing ECO's extracted wires. The top's repair so far timed each bank
+# pin through the bank's real arcs, so it used whatever slack the bank left, and flat timing on
+# REL3's layouts found the top's side over the bank's 50% share in seven pin interfaces (up to
+# 635.5 ps against 444.5 ps). Here the bank's slow view is swapped for its budget view, in which
+# each functional pin takes the bank's whole share, and setup is repaired against that, less a
+# margin for the whole route and the late ECO's delay buffers that follow.
+wcb_top_BUDGET_MARGIN := 15
+CORE_PERIOD := 888.9
+CORE_SETUP_UNCERTAINTY := 27
+build/wcb_top/budget/wcb_bank_SS.lib: build/wcb_bank/views/wcb_bank_SS.lib build/wcb_bank/views/wcb_bank_FF.lib \
+    $(PNR_SCRIPTS)/budget_view.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(PNR_SCRIPTS)/budget_view.py $< $@ --period $(CORE_PERIOD) --uncertainty $(CORE_SETUP_UNCERTAINTY) \
+	  --margin $(wcb_top_BUDGET_MARGIN)
+	cp build/wcb_bank/views/wcb_bank_FF.lib $(@D)/wcb_bank_FF.lib
+
+build/wcb_top/budget_eco.odb: build/wcb_top/timing_eco.odb build/wcb_top/budget/wcb_bank_SS.lib \
+    flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc $(PNR_SCRIPTS)/budget_eco.tcl $(STAGE_SCRIPTS)
+	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/timing_eco.spef \
+	  BANK_LIB=build/wcb_top/budget/wcb_bank_SS.lib BUDGET_MARGIN=0 \
+	  $(openroad_tcl) -log build/wcb_top/logs/budget_eco.log $(PNR_SCRIPTS)/budget_eco.tcl
+
 # Late ECO of the top on the timing ECO's extracted wires, then a whole route again: a buffer
 # halfway along each wire of 60 um or more whose slew at SS reaches 85% of the cells'
 # 320 ps limit, then delay cells on the last hold misses and smaller delay cells on the last setup
@@ -265,7 +287,7 @@ wcb_top_THIN_LIMIT := 0.85
 wcb_top_THIN_TARGET := 0.75
 wcb_top_THIN_SLACK := 60
 wcb_top_THIN_HOLD := 10
-build/wcb_top/late_eco.odb: build/wcb_top/timing_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
+build/wcb_top/late_eco.odb: build/wcb_top/budget_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
     $(PNR_SCRIPTS)/late_eco.tcl $(PNR_SCRIPTS)/port_window.tcl $(PNR_SCRIPTS)/thin.tcl $(PNR_SCRIPTS)/eco_common.tcl \
     $(STAGE_SCRIPTS)
 	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/timing_eco.spef \
