@@ -117,9 +117,46 @@ foreach iterm [$root getITerms] {
     $iterm connect $reset_net
   }
 }
+set old_nets {}
 foreach iterm $reset_pins {
+  if {[lsearch -exact $old_nets [$iterm getNet]] < 0} {
+    lappend old_nets [$iterm getNet]
+  }
   $iterm disconnect
   $iterm connect $reset_net
+}
+
+# Remove the old tree's buffers that drive nothing now. A net left with its driver alone gets no
+# route guide, and the detailed router stops on it (DRT-0222).
+foreach net $old_nets {
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set input_net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    puts "budget eco: [$inst getName] drove only bank reset pins, removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
 }
 puts "budget eco: [llength $reset_pins] bank reset pins moved to $cell bank_reset_root beside [$register getName]"
 
