@@ -260,7 +260,9 @@ build/wcb_top/budget_eco.odb: build/wcb_top/timing_eco.odb build/wcb_top/budget/
 # whole route after the repair took hold at FF from the 5 ps margin to 0.0 ps in T42 and to -2.1 ps
 # in T45, on the host data inputs and scan inputs.
 wcb_top_SLEW_LIMIT := 320
-wcb_top_SLEW_SHARE := 0.85
+# On the budget ECO's layout (run Y1) the whole route took one host data wire from under 85% of the
+# limit to 343 ps at u_host_if.ing_data[213] D, so the top's share is 80%.
+wcb_top_SLEW_SHARE := 0.80
 wcb_top_SLEW_LENGTH := 60
 wcb_top_LATE_HOLD_MARGIN := 8
 # Before these, delay buffers ahead of the clock leaves whose registers on the host, acknowledgment
@@ -319,12 +321,18 @@ build/%/vt_eco.odb: build/%/timing_eco.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(
 # that no stage after it mended (T46: -2.0 ps at FF on two scan inputs, setup stuck at +0.9 ps
 # behind an L register). On T46's late ECO database (T47) 186 swaps and 5 slower cells read +3.0 ps
 # of setup at SS and +3.0 ps of hold at FF.
+# The stage reads the bank's budget view, so that its swaps also take the top's side of the bank
+# pins back to the budget on the last route's extraction. After the budget ECO and the late ECO's
+# whole route, flat timing on the views (run X5) still found the top's side over its half in six
+# pin interfaces, up to 554.9 ps on the merge inputs: the budget ECO's repair ran on the timing
+# ECO's wires, and the whole route and the port window's delay buffers on the host registers'
+# clocks took back what it had gained.
 wcb_top_VT_MARGIN := 3
 wcb_top_VT_HOLD_MARGIN := 3
-build/wcb_top/vt_eco.odb: build/wcb_top/late_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
-    $(PNR_SCRIPTS)/vt_hold_eco.tcl $(STAGE_SCRIPTS)
+build/wcb_top/vt_eco.odb: build/wcb_top/late_eco.odb build/wcb_top/budget/wcb_bank_SS.lib flow/sdc/wcb_top_func.sdc \
+    flow/sdc/wcb_top.sdc $(PNR_SCRIPTS)/vt_hold_eco.tcl $(STAGE_SCRIPTS)
 	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/late_eco.spef \
-	  VT_MARGIN=$(wcb_top_VT_MARGIN) VT_HOLD_MARGIN=$(wcb_top_VT_HOLD_MARGIN) \
+	  BANK_LIB=build/wcb_top/budget/wcb_bank_SS.lib VT_MARGIN=$(wcb_top_VT_MARGIN) VT_HOLD_MARGIN=$(wcb_top_VT_HOLD_MARGIN) \
 	  $(openroad_tcl) -log build/wcb_top/logs/vt_eco.log $(PNR_SCRIPTS)/vt_hold_eco.tcl
 
 # Fill, and the final database, DEF and netlist
