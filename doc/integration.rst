@@ -348,7 +348,9 @@ routing, LVS, DRC and static IR drop. These items stay open:
   the banks' reset input), while the bank's side takes less than its half.
   The block's own timing is met by sign-off and by flat timing alike; the
   bank's budgets just do not describe this top, so a later change to either
-  level must be timed flat.
+  level must be timed flat. Two budget ECOs of the top, off by default,
+  bring the overrun down to five pin groups (at most 522.7 ps), on layouts
+  that are not signed off.
 * Every timing figure rests on typical-only SRAM views, derated by 10%.
 * The release run was resumed at later commits rather than run once from a
   clean checkout to the end; ``runs/runs.rst`` gives each step.

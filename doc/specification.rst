@@ -930,10 +930,17 @@ host registers beside the south pins (about 460 um of spine wire) and 600 ps
 after the drain outputs, while the bank's side of those pins takes 143 to
 332 ps (run X4 and the release run REL3 in the run records). The top's
 repair times through the bank's timing views, which carry the bank's own
-arcs, so nothing in the top's flow holds it to the budget. These budgets are
-open: either the bank's views carry the budget at its pins, so that the top's
-repair works to it, or the split is set by interface from the wire lengths
-of the floorplan and the bank is signed off again on it.
+arcs, so nothing in the top's flow holds it to the budget. The budget view of
+the bank carries the budget instead: each functional input's setup arc and
+each output's clock-to-output arc are set so that the top's side of the pin
+gets exactly its half of the period after the mean register latency, counted
+from the bank's clock insertion. Read in a budget ECO after the top's timing
+ECO and in its threshold-voltage ECO, it brought the overruns down to five
+pin groups, the largest 522.7 ps on the merge inputs (runs Y1, Y2 and X6),
+and those stages stay off until their layouts also pass sign-off. These
+budgets are open: the merge paths from the host registers to the northern
+banks need either the budget view in the top's repair from placement on, or
+a register stage at the spine's middle.
 
 The bank's scan pins are the exception in ``func`` and ``bist`` mode. A top
 ``scan_in`` port drives a bank ``scan_in`` pin with no flop between them, and a

@@ -234,7 +234,13 @@ build/wcb_top/timing_eco.odb: $(PNR_SCRIPTS)/clock_report.tcl
 # REL3's layouts found the top's side over the bank's 50% share in seven pin interfaces (up to
 # 635.5 ps against 444.5 ps). Here the bank's slow view is swapped for its budget view, in which
 # each functional pin takes the bank's whole share, and setup is repaired against that, less a
-# margin for the whole route and the late ECO's delay buffers that follow.
+# margin for the whole route and the late ECO's delay buffers that follow. The stage, and the
+# budget view in the threshold-voltage ECO below, run only with wcb_top_BUDGET_ECO = 1: on their
+# layouts (runs Y1 and Y2) flat timing still found the top's side over its half in six pin
+# interfaces, up to 554.9 ps, and sign-off found one host data pin over the slew limit, while the
+# release layout without them passes sign-off.
+wcb_top_BUDGET_ECO ?= 0
+budget_eco_on = $(filter 1,$(wcb_top_BUDGET_ECO))
 wcb_top_BUDGET_MARGIN := 15
 CORE_PERIOD := 888.9
 CORE_SETUP_UNCERTAINTY := 27
@@ -260,9 +266,7 @@ build/wcb_top/budget_eco.odb: build/wcb_top/timing_eco.odb build/wcb_top/budget/
 # whole route after the repair took hold at FF from the 5 ps margin to 0.0 ps in T42 and to -2.1 ps
 # in T45, on the host data inputs and scan inputs.
 wcb_top_SLEW_LIMIT := 320
-# On the budget ECO's layout (run Y1) the whole route took one host data wire from under 85% of the
-# limit to 343 ps at u_host_if.ing_data[213] D, so the top's share is 80%.
-wcb_top_SLEW_SHARE := 0.80
+wcb_top_SLEW_SHARE := 0.85
 wcb_top_SLEW_LENGTH := 60
 wcb_top_LATE_HOLD_MARGIN := 8
 # Before these, delay buffers ahead of the clock leaves whose registers on the host, acknowledgment
@@ -289,7 +293,7 @@ wcb_top_THIN_LIMIT := 0.85
 wcb_top_THIN_TARGET := 0.75
 wcb_top_THIN_SLACK := 60
 wcb_top_THIN_HOLD := 10
-build/wcb_top/late_eco.odb: build/wcb_top/budget_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
+build/wcb_top/late_eco.odb: build/wcb_top/$(if $(budget_eco_on),budget_eco,timing_eco).odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
     $(PNR_SCRIPTS)/late_eco.tcl $(PNR_SCRIPTS)/port_window.tcl $(PNR_SCRIPTS)/thin.tcl $(PNR_SCRIPTS)/eco_common.tcl \
     $(STAGE_SCRIPTS)
 	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/timing_eco.spef \
@@ -321,18 +325,18 @@ build/%/vt_eco.odb: build/%/timing_eco.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(
 # that no stage after it mended (T46: -2.0 ps at FF on two scan inputs, setup stuck at +0.9 ps
 # behind an L register). On T46's late ECO database (T47) 186 swaps and 5 slower cells read +3.0 ps
 # of setup at SS and +3.0 ps of hold at FF.
-# The stage reads the bank's budget view, so that its swaps also take the top's side of the bank
-# pins back to the budget on the last route's extraction. After the budget ECO and the late ECO's
-# whole route, flat timing on the views (run X5) still found the top's side over its half in six
-# pin interfaces, up to 554.9 ps on the merge inputs: the budget ECO's repair ran on the timing
-# ECO's wires, and the whole route and the port window's delay buffers on the host registers'
-# clocks took back what it had gained.
+# With the budget ECO the stage reads the bank's budget view, so that its swaps also take the top's
+# side of the bank pins back to the budget on the last route's extraction. After the budget ECO and
+# the late ECO's whole route, flat timing on the views (run X5) had found the top's side over its
+# half in six pin interfaces, up to 554.9 ps on the merge inputs. With the budget view, 689 swaps
+# took the worst budget slack only from -121.4 ps to -106.5 ps (run Y2).
 wcb_top_VT_MARGIN := 3
 wcb_top_VT_HOLD_MARGIN := 3
-build/wcb_top/vt_eco.odb: build/wcb_top/late_eco.odb build/wcb_top/budget/wcb_bank_SS.lib flow/sdc/wcb_top_func.sdc \
-    flow/sdc/wcb_top.sdc $(PNR_SCRIPTS)/vt_hold_eco.tcl $(STAGE_SCRIPTS)
+build/wcb_top/vt_eco.odb: build/wcb_top/late_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
+    $(PNR_SCRIPTS)/vt_hold_eco.tcl $(STAGE_SCRIPTS) $(if $(budget_eco_on),build/wcb_top/budget/wcb_bank_SS.lib)
 	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/late_eco.spef \
-	  BANK_LIB=build/wcb_top/budget/wcb_bank_SS.lib VT_MARGIN=$(wcb_top_VT_MARGIN) VT_HOLD_MARGIN=$(wcb_top_VT_HOLD_MARGIN) \
+	  $(if $(budget_eco_on),BANK_LIB=build/wcb_top/budget/wcb_bank_SS.lib) \
+	  VT_MARGIN=$(wcb_top_VT_MARGIN) VT_HOLD_MARGIN=$(wcb_top_VT_HOLD_MARGIN) \
 	  $(openroad_tcl) -log build/wcb_top/logs/vt_eco.log $(PNR_SCRIPTS)/vt_hold_eco.tcl
 
 # Fill, and the final database, DEF and netlist

@@ -20,6 +20,11 @@ with 25 SRAM macros, memory BIST and full scan.
   built were marked up to date with `make -t` instead of being run again; the
   reasons are written in runs/runs.rst (REL3 resumed). So REL3 is not one
   uninterrupted `make signoff` at one commit, and no such run has been made.
+- **Commits after cf82236.** They add the layout pictures' straps and fill and
+  the budget ECO stages of runs Y1 and Y2, which are off by default
+  (`wcb_top_BUDGET_ECO = 0`), so `make` at the head still builds the release
+  layouts. The bank's release run at e04b144 also ends in SIGNOFF PASS
+  ([excerpt](runs/signoff_bank_Y1.txt)).
 - **Bank.** Release run at cf82236 (`make signoff-wcb_bank
   SIGNOFF_FLAGS=--release`): SIGNOFF PASS, setup +4.9 ps at SS, hold +4.7 ps at
   FF, static IR drop 0.82% on VDD and 0.60% on VSS, 48.2 mW, port skew 25.6 ps,
@@ -31,11 +36,11 @@ with 25 SRAM macros, memory BIST and full scan.
   drop 1.12% on VDD and 1.23% on VSS, 224.7 mW with the four banks); its one
   failure was a pending row with nothing left under it, which cf82236 removes
   ([excerpt](runs/signoff_top_REL3.txt)). Release run at cf82236: SIGNOFF PASS with the release bars ([excerpt](runs/signoff_top_REL3_release.txt)), run alone in a second checkout of cf82236 whose build folder holds hard links to REL3's files, after a first release run beside the bank's had read the bank's sign-off folder while that run had emptied it (levels and record failed there).
-- **Flat timing across both levels.** `make signoff`'s flat timing check on the final netlists and sign-off SPEF of REL3 (each bank copy with the bank's) meets setup and hold in every pin group, mode and corner: worst setup +14.8 ps (BIST inputs at SS), worst hold +21.2 ps (seal outputs at FF). It fails on the budget split: in seven pin groups at SS, and on the reset input at FF, the top's side of a bank pin takes more than the 444.5 ps that the bank's constraints leave it, up to 635.5 ps on the banks' reset input ([table](runs/flat_REL3.txt)). **Open**, below.
+- **Flat timing across both levels.** `make signoff`'s flat timing check on the final netlists and sign-off SPEF of REL3 (each bank copy with the bank's) meets setup and hold in every pin group, mode and corner: worst setup +14.8 ps (BIST inputs at SS), worst hold +21.2 ps (seal outputs at FF). It fails on the budget split: in seven pin groups at SS, and on the reset input at FF, the top's side of a bank pin takes more than the 444.5 ps that the bank's constraints leave it, up to 635.5 ps on the banks' reset input ([table](runs/flat_REL3.txt)). Two budget ECOs of the top (runs Y1 and Y2, off by default) brought the overruns down to five pin groups at SS, up to 522.7 ps on the merge inputs ([table](runs/flat_X6.txt)), but their layouts miss sign-off's slew limit on one pin. **Open**, below.
 - **Own checks on the final layouts.** X propagation, the scan shift through every chain of both levels (16 in the bank, 80 in the top's netlist with the banks), setup slack at the SRAM pins, the SLVT share and the chain and BIST maps pass on REL3's final layouts; each self-test fails on its broken input as it must. The project's clock slew check has no limit of its own to measure (the sign-off command's clocks group judges clock slew).
 
 Open items that the sign-off command judges stand in [signoff/pending](signoff/pending)
-(none now). Open items of the exit checks that the command does not judge are listed
+(none now; its comment names the flat timing item). Open items of the exit checks that the command does not judge are listed
 under "What is closed and what is open".
 
 Layout pictures in runs/ are drawn from REL3's layouts (`make pin-order
@@ -77,7 +82,7 @@ runs at e3286db and cf82236) unless the source names another run.
 | Port registers | within 44.4 ps of the mean | bank 25.6 ps at SS; top 37.9 ps at SS, 30.5 ps at FF, 0 of 1,927 over | REL3 |
 | Clock slew | at most 60 ps | bank 47.9 ps, top 38.4 ps | REL3 |
 | Signal slew | at most 320 ps | bank 281.5 ps, top 319.8 ps, no pin over | REL3 |
-| Flat timing across both levels | met, with the team's bank budgets | setup and hold met in every pin group, mode and corner (worst +14.8 ps setup, +21.2 ps hold); the top's side overruns the 444.5 ps budget in 7 pin groups, up to 635.5 ps (**open**) | X4, REL3 |
+| Flat timing across both levels | met, with the team's bank budgets | setup and hold met in every pin group, mode and corner (worst +14.8 ps setup, +21.2 ps hold); the top's side overruns the 444.5 ps budget in 7 pin groups, up to 635.5 ps (**open**); with the budget ECOs (off by default) 5 groups, up to 522.7 ps, on a layout that misses the slew limit on one pin | X4, REL3; X6 at 840ab9d |
 | Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path, now inside its region | runs R10, T25 |
 | Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, REL3 |
 | RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, REL3 |
@@ -126,21 +131,32 @@ Open:
 
 - **Flat timing budgets.** Flat timing across both levels meets setup and hold
   in every pin group, mode and corner, but the top's side of a bank pin takes
-  more than the 444.5 ps that the bank's constraints leave it, in seven pin
-  groups at SS in `func` and `bist` mode: the reset input (635.5 ps from a
-  register at the spine's middle to bank 0's pin at the north end of its spine
-  edge), the BIST inputs (597.5 ps, one register feeding all four banks), the
-  merge inputs (593.5 ps, from the host registers beside the south pins over
-  about 460 um of spine), the drain outputs (600.4 ps after the pin), and the
-  drain request, flush and seal inputs (459 to 466 ps); at FF the reset input
-  (451.1 ps). The bank's side of those pins takes 143 to 332 ps, so the sum
-  meets the period, and the own check fails on the split. The top's repair
-  times through the bank's timing views, which carry the bank's real arcs, so
-  the flow does not hold the top to the budget. The next attempt is either
-  timing views that carry the budget at the bank's pins, or budgets set by
-  interface from the floorplan's wire lengths with the bank signed off again;
-  both rebuild the top from its clock tree stage. Not run (X4 and
-  runs/runs.rst, "REL3 at cf82236").
+  more than the 444.5 ps that the bank's constraints leave it. On the release
+  layout (REL3 at cf82236) that is seven pin groups at SS in `func` and `bist`
+  mode, up to 635.5 ps on the reset input, and the reset input at FF (451.1 ps);
+  the bank's side of those pins takes 143 to 332 ps, so the sum meets the
+  period. The top's repair times through the bank's real arcs, so the flow
+  did not hold the top to the budget. Two attempts have been run, both as
+  stages that `make wcb_top_BUDGET_ECO=1` turns on (runs/runs.rst, "Y1" to
+  "Y2"):
+  - Y1, a budget ECO after the timing ECO that reads a budget view of the
+    bank (each functional pin takes the bank's whole half) and gives the bank
+    reset pins a branch of their own, closed the reset input; flat timing on
+    its views (X5) still found six groups over, up to 554.9 ps. Its whole
+    sign-off run at 09c38b6 passed every group but electrical (one host data
+    pin at 343.2 ps against 320 ps).
+  - Y2, the threshold-voltage ECO on the same budget view, gave the best
+    figures (X6): five groups over at SS, the merge inputs at 522.7 ps (78.2 ps
+    over), the drain outputs at 459.0 ps after the pin, and the BIST, drain
+    request and seal inputs 1.4 to 6.4 ps over. The same slew pin stays over
+    the limit, so no sign-off run was made on it.
+  The merge paths run about 460 um from the host registers beside the south
+  pins to the northern banks, with repeaters chosen at placement by wire
+  length, which no ECO on the routed level can rebuffer. What is left is the
+  budget view in the top's repair from placement on, which rebuilds the top
+  from placement, or a register stage on the merge path at the spine's
+  middle, an RTL change. Sign-off's pending file takes only rows that name
+  one of its own checks, so this item stands here and in a comment there.
 - **One uninterrupted release run.** REL3 was resumed across commits (see the
   status above); a `make signoff` from a clean checkout of one commit to the
   end has not been made.
