@@ -69,8 +69,7 @@ Port                Dir  Width Clock        Meaning
 ``media_rd_data``   in   512   ``clk_core`` line as the media holds it
 =================== ==== ===== ============ ===================================
 
-``media_wr_seal`` is low whenever ``media_wr_valid`` is low, also from the
-second edge of a core reset on.
+``media_wr_seal`` is low whenever ``media_wr_valid`` is low.
 
 AHB-Lite and test
 -----------------
@@ -120,7 +119,9 @@ a merge that waits for a release in a full set.
 
 Writes to one address are merged and acknowledged in the order in which they
 were transferred. A later write overrides the bytes that an earlier one
-enabled. Writes to different addresses may be acknowledged in any order.
+enabled. A write with no byte enabled is merged and acknowledged like any other
+and changes no byte. Writes to different addresses may be acknowledged in any
+order.
 
 Acknowledgments
 ===============
@@ -138,8 +139,9 @@ Media writes
 Each sealed line leaves as a data beat followed directly by its seal beat.
 A beat moves in the cycle in which ``media_wr_valid`` and ``media_wr_ready``
 are both high. Once ``media_wr_valid`` is high, it stays high and the beat
-stays stable until the beat moves. No beat of another line comes between a
-data beat and its seal beat. ``media_wr_ready`` may be low for any number of
+stays stable until the beat moves. The seal beat is offered in the cycle after
+its data beat moves. No beat of another line comes between a data beat and its
+seal beat. ``media_wr_ready`` may be low for any number of
 cycles, and no line is lost.
 
 ===================== ====================== ==================================
