@@ -75,7 +75,8 @@ than two. In ``shift`` mode both clocks must run at 100 MHz, because top chain
 After ``rst_core_n`` rises, each bank clears its 64 tag words (128 cycles), and
 ``host_ready`` and ``media_rd_ready`` stay low until all banks are ready. The
 core registers answer ERROR until two ``clk_fab`` edges after ``rst_core_n``
-rises, and normally from the fourth edge at the latest. After ``rst_fab_n``
+rises, and normally from the fourth edge at the latest. After a core reset the
+media must return no readback of a seal beat sent before it. After ``rst_fab_n``
 rises, the slave ignores an address phase at the first two ``clk_fab`` edges
 and samples one from the fourth edge at the latest, so your AHB master must not
 start a transfer before the fourth edge.

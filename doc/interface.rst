@@ -200,7 +200,7 @@ matches, CRC or address differs, retry count    replay with the same sequence
 below RETRY_LIMIT                               number, retry count + 1,
                                                 REPLAYS + 1, no acknowledgment
 matches, CRC or address differs, retry count    acknowledgment with
-equal to RETRY_LIMIT                            ``ack_error`` = 1, release,
+at or above RETRY_LIMIT                         ``ack_error`` = 1, release,
                                                 entry freed, ACK_ERRORS + 1
 matches no busy and written entry               dropped, DROPPED + 1, nothing
                                                 else changes
@@ -209,9 +209,10 @@ matches no busy and written entry               dropped, DROPPED + 1, nothing
 ``ack_valid`` follows the readback's transfer by at most five cycles.
 ``ack_writes`` is the number of host writes merged into the line, including
 when ``ack_error`` is set. A readback of an entry whose replay is on its way to
-the media matches no written entry and is dropped. The media must not return a
-readback twice. A repeated readback that arrives after the first has been
-acknowledged is dropped.
+the media matches no written entry and is dropped. The media must not repeat a
+readback before its line has been acknowledged, and a later repeat is dropped.
+After a core reset the media must return no readback of a seal beat sent
+before it.
 
 Registers
 =========
@@ -571,6 +572,7 @@ does at the ports. Both together act as the union of the two.
        edge depends on how the synchronizer resolves, so either outcome is
        accepted there. The core uses the default configuration until the copy
        of the current fabric values arrives.
+       Sequence numbers start again at 0.
    * - ``rst_fab_n`` alone
      - The AHB slave and the fabric registers return to their defaults, with
        ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. Core traffic,

@@ -603,8 +603,8 @@ Edge   Stage
 
 The mask must be applied before the partial sums are formed, so the lookup
 comes first. A match on an entry that the outcome stage is freeing or
-replaying in the same cycle is dropped, so that a repeated readback cannot act
-twice.
+replaying in the same cycle is dropped. This drops a repeat that follows the
+first readback by one to three cycles, while the entry still shows as written.
 
 Control and status
 ------------------
