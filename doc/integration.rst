@@ -306,6 +306,7 @@ Scan and BIST
 
 For scan shift you set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
 100 MHz. ``test_mode`` holds every SRAM disabled and every clock gate open.
+After ``test_mode`` has been high, apply both resets before functional use.
 Bank k uses ``scan_in[16k+15:16k]`` and ``scan_out[16k+15:16k]``, and bits 79 to
 64 are the top's own 16 chains. Each bank has eight chains of 512 flops and
 eight of 511, and every chain holds at most 700 flops. The ASAP7 scan flop has

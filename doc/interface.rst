@@ -230,10 +230,12 @@ cases:
   after ``rst_core_n`` rises (see Resets).
 
 A write to a read-only register is ignored with OKAY, apart from the
-write-one-to-clear bits of STATUS. CONTROL reads as zero. IDLE and BUSY
-transfers complete with OKAY and no wait state. A core-register access waits
-until a pending copy of the configuration has reached the core, so a FLUSH or
-BIST_START never overtakes a setting written before it.
+write-one-to-clear bits of STATUS. CONTROL reads as zero. Bits outside the
+listed fields read as zero, and writes to them are ignored. IDLE and BUSY
+transfers complete with OKAY and no wait state. Accesses take effect in bus
+order, so a read returns the value of every write before it. A core-register
+access waits until a pending copy of the configuration has reached the core, so
+a FLUSH or BIST_START never overtakes a setting written before it.
 
 ======== ================= ====== ====== =========== ==========================
 Offset   Name              Access Domain Reset       Fields
@@ -311,11 +313,15 @@ the start is refused and BIST_BUSY falls. Otherwise the run starts, and
 BIST_DONE and BIST_FAIL are cleared. When the run completes, BIST_BUSY falls,
 BIST_DONE is set and BIST_FAIL shows the failing macros. READY rises when the
 banks have cleared their tag words again. A run of all four backgrounds takes
-10,243 core cycles from its start.
+10,243 core cycles from its start. A BIST_BACKGROUNDS value of 0 selects none.
+A run then makes no SRAM operation and ends 3 core cycles after its start, with
+BIST_DONE set and BIST_FAIL clear.
 
 SWEEP_INTERVAL, RETRY_LIMIT and BIST_BACKGROUNDS are copied into the core
 domain whenever they are written and after either reset ends. Until the first
-copy arrives the core uses the reset values.
+copy arrives the core uses the reset values. A new SWEEP_INTERVAL applies from
+the next wait between walks. A value of 0 stops a wait at once, and a nonzero
+value written over 0 starts a walk at once unless one is running.
 
 Bank partition ports
 ====================
