@@ -69,8 +69,7 @@ Port                Dir  Width Clock        Meaning
 ``media_rd_data``   in   512   ``clk_core`` line as the media holds it
 =================== ==== ===== ============ ===================================
 
-``media_wr_seal`` is low whenever ``media_wr_valid`` is low, also from the
-second edge of a core reset on.
+``media_wr_seal`` is low whenever ``media_wr_valid`` is low.
 
 AHB-Lite and test
 -----------------
@@ -120,7 +119,9 @@ a merge that waits for a release in a full set.
 
 Writes to one address are merged and acknowledged in the order in which they
 were transferred. A later write overrides the bytes that an earlier one
-enabled. Writes to different addresses may be acknowledged in any order.
+enabled. A write with no byte enabled is merged and acknowledged like any other
+and changes no byte. Writes to different addresses may be acknowledged in any
+order.
 
 Acknowledgments
 ===============
@@ -138,8 +139,9 @@ Media writes
 Each sealed line leaves as a data beat followed directly by its seal beat.
 A beat moves in the cycle in which ``media_wr_valid`` and ``media_wr_ready``
 are both high. Once ``media_wr_valid`` is high, it stays high and the beat
-stays stable until the beat moves. No beat of another line comes between a
-data beat and its seal beat. ``media_wr_ready`` may be low for any number of
+stays stable until the beat moves. The seal beat is offered in the cycle after
+its data beat moves. No beat of another line comes between a data beat and its
+seal beat. ``media_wr_ready`` may be low for any number of
 cycles, and no line is lost.
 
 ===================== ====================== ==================================
@@ -198,7 +200,7 @@ matches, CRC or address differs, retry count    replay with the same sequence
 below RETRY_LIMIT                               number, retry count + 1,
                                                 REPLAYS + 1, no acknowledgment
 matches, CRC or address differs, retry count    acknowledgment with
-equal to RETRY_LIMIT                            ``ack_error`` = 1, release,
+at or above RETRY_LIMIT                         ``ack_error`` = 1, release,
                                                 entry freed, ACK_ERRORS + 1
 matches no busy and written entry               dropped, DROPPED + 1, nothing
                                                 else changes
@@ -207,9 +209,10 @@ matches no busy and written entry               dropped, DROPPED + 1, nothing
 ``ack_valid`` follows the readback's transfer by at most five cycles.
 ``ack_writes`` is the number of host writes merged into the line, including
 when ``ack_error`` is set. A readback of an entry whose replay is on its way to
-the media matches no written entry and is dropped. The media must not return a
-readback twice. A repeated readback that arrives after the first has been
-acknowledged is dropped.
+the media matches no written entry and is dropped. The media must not repeat a
+readback before its line has been acknowledged, and a later repeat is dropped.
+After a core reset the media must return no readback of a seal beat sent
+before it.
 
 Registers
 =========
@@ -227,10 +230,12 @@ cases:
   after ``rst_core_n`` rises (see Resets).
 
 A write to a read-only register is ignored with OKAY, apart from the
-write-one-to-clear bits of STATUS. CONTROL reads as zero. IDLE and BUSY
-transfers complete with OKAY and no wait state. A core-register access waits
-until a pending copy of the configuration has reached the core, so a FLUSH or
-BIST_START never overtakes a setting written before it.
+write-one-to-clear bits of STATUS. CONTROL reads as zero. Bits outside the
+listed fields read as zero, and writes to them are ignored. IDLE and BUSY
+transfers complete with OKAY and no wait state. Accesses take effect in bus
+order, so a read returns the value of every write before it. A core-register
+access waits until a pending copy of the configuration has reached the core, so
+a FLUSH or BIST_START never overtakes a setting written before it.
 
 ======== ================= ====== ====== =========== ==========================
 Offset   Name              Access Domain Reset       Fields
@@ -308,11 +313,15 @@ the start is refused and BIST_BUSY falls. Otherwise the run starts, and
 BIST_DONE and BIST_FAIL are cleared. When the run completes, BIST_BUSY falls,
 BIST_DONE is set and BIST_FAIL shows the failing macros. READY rises when the
 banks have cleared their tag words again. A run of all four backgrounds takes
-10,243 core cycles from its start.
+10,243 core cycles from its start. A BIST_BACKGROUNDS value of 0 selects none.
+A run then makes no SRAM operation and ends 3 core cycles after its start, with
+BIST_DONE set and BIST_FAIL clear.
 
 SWEEP_INTERVAL, RETRY_LIMIT and BIST_BACKGROUNDS are copied into the core
 domain whenever they are written and after either reset ends. Until the first
-copy arrives the core uses the reset values.
+copy arrives the core uses the reset values. A new SWEEP_INTERVAL applies from
+the next wait between walks. A value of 0 stops a wait at once, and a nonzero
+value written over 0 starts a walk at once unless one is running.
 
 Bank partition ports
 ====================
@@ -569,6 +578,7 @@ does at the ports. Both together act as the union of the two.
        edge depends on how the synchronizer resolves, so either outcome is
        accepted there. The core uses the default configuration until the copy
        of the current fabric values arrives.
+       Sequence numbers start again at 0.
    * - ``rst_fab_n`` alone
      - The AHB slave and the fabric registers return to their defaults, with
        ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. Core traffic,
