@@ -94,7 +94,7 @@ module wcb_bank_control
   // together with the assertions.
   logic reset_seen = 1'b0;
 
-  // check the way count
+  // check the way count and the start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
@@ -102,6 +102,7 @@ module wcb_bank_control
     if (rst_n && reset_seen) begin
       assert (!(way_allocated && live_ways == LIVE_WIDTH'(NUM_SETS * NUM_WAYS)));
       assert (!(way_released && live_ways == '0));
+      assert (!(bist_start_q && !accept));
     end
   end
 

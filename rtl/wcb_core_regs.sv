@@ -57,6 +57,10 @@ module wcb_core_regs (
   logic [31:0] access_data;
   logic        control_write;
   logic        status_write;
+  logic        flush_write;
+  logic        start_write;
+  logic        flush_held;
+  logic        bist_pending;
   logic        refused_q;
   logic        sequence_gap_q;
   logic [4:0]  events_q;
@@ -72,6 +76,8 @@ module wcb_core_regs (
   assign access_data = access_request[31:0];
   assign control_write = access_valid && access_write && (access_index == INDEX_CONTROL);
   assign status_write = access_valid && access_write && (access_index == INDEX_STATUS);
+  assign flush_write = control_write && access_data[0];
+  assign start_write = control_write && access_data[1];
 
   // take the configuration copy
   always_ff @(posedge clk) begin
@@ -86,14 +92,21 @@ module wcb_core_regs (
     end
   end
 
+  // Hold a FLUSH while a BIST start is checked or runs, so that no walk reaches a bank ahead
+  // of the start. After a refusal it goes out at once, and after a run the banks, still
+  // clearing their tags, ignore it.
+  assign bist_pending = start_write || bist_request || bist_busy;
+
   // send the commands
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_pulse <= 1'b0;
+      flush_held <= 1'b0;
       bist_request <= 1'b0;
     end else begin
-      flush_pulse <= control_write && access_data[0];
-      bist_request <= control_write && access_data[1];
+      flush_pulse <= (flush_write || flush_held) && !bist_pending;
+      flush_held <= (flush_write || flush_held) && bist_pending;
+      bist_request <= start_write;
     end
   end
 

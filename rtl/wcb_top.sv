@@ -447,8 +447,11 @@ module wcb_top
     end
   end
 
+  // Stop the interval timers while a BIST start is checked or runs, so that no walk starts
+  // in a bank between the start check and the bank's start. A walk started before they stop
+  // clears EMPTY in time for the check, which then refuses the start.
   always_ff @(posedge clk_core) begin
-    flush_interval <= sweep_interval;
+    flush_interval <= bist_busy ? 16'd0 : sweep_interval;
     bist_backgrounds_q <= bist_backgrounds;
   end
 
@@ -810,12 +813,13 @@ module wcb_top
   );
 
   // status for the control block
-  assign buffer_idle = flush_empty_q == '1 && host_idle && seal_idle && queue_empty && seal_popped == '0
-                       && request_idle == '1 && order_idle && merge_idle && media_idle && table_empty
-                       && readback_idle;
+  assign buffer_idle = flush_empty_q == '1 && flush_busy_q == '0 && host_idle && seal_idle && queue_empty
+                       && seal_popped == '0 && request_idle == '1 && order_idle && merge_idle && media_idle
+                       && table_empty && readback_idle;
   assign accept_enable = banks_ready && !bist_busy;
 
-  // report empty only after eight idle cycles, to cover status still on its way from the banks
+  // Report empty only after eight idle cycles, to cover status still on its way from the banks.
+  // A running walk counts as not empty, and EMPTY falls as soon as FLUSH_BUSY rises.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       banks_ready <= 1'b0;
@@ -832,7 +836,7 @@ module wcb_top
       end else if (idle_cycles != '1) begin
         idle_cycles <= idle_cycles + 1'b1;
       end
-      buffer_empty <= buffer_idle_q && idle_cycles == '1;
+      buffer_empty <= buffer_idle_q && idle_cycles == '1 && flush_busy_q == '0;
     end
   end
 
