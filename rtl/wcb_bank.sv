@@ -243,7 +243,9 @@ module wcb_bank
     .sweep_set     (sweep_set),
     .sweep_taken   (sweep_taken),
     .step_done     (sweep_done),
-    .step_set      (s1_set)
+    .step_set      (s1_set),
+    .write_valid   (ing_valid),
+    .write_merged  (merge_commit)
   );
 
   wcb_bank_credits u_credits (
