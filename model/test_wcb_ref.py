@@ -238,6 +238,21 @@ class TransactionTest(unittest.TestCase):
         self.assertEqual(harness.scoreboard.outstanding(), 0)
         self.assertTrue(harness.buffer.empty())
 
+    def test_flush_covers_waiting_write(self):
+        print("scenario: one flush seals a write that waited at a full set")
+        harness = Harness()
+        addresses = same_set_addresses(1, 2, 5)
+        for n, address in enumerate(addresses[:4]):
+            harness.write(address, FULL_BE, line_of(n))
+        harness.write(addresses[4], 0xFF00, line_of(4))
+        self.assertEqual(len(harness.buffer.banks[1].waiting), 1)
+        harness.flush()
+        harness.return_all()
+        harness.return_all()
+        self.assertEqual(harness.written[-1].address, addresses[4])
+        self.assertEqual(harness.scoreboard.outstanding(), 0)
+        self.assertTrue(harness.buffer.empty())
+
     def test_scoreboard_rejects_bad_acks(self):
         print("scoreboard: wrong media byte and too many writes are caught")
         scoreboard = ref.Scoreboard()

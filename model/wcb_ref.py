@@ -203,6 +203,7 @@ class Bank:
     waiting: deque = field(default_factory=deque)
     head_evicted: bool = False
     credits: int = DQ_CREDITS
+    flush_owed: int = 0
 
 
 class ReferenceBuffer:
@@ -236,12 +237,19 @@ class ReferenceBuffer:
         self._drain()
 
     def flush(self):
+        # A bank walks once the writes queued at the command have merged.
         for bank_index, bank in enumerate(self.banks):
-            for set_index, ways in enumerate(bank.sets):
-                for way_index, way in enumerate(ways):
-                    if way.state == OPEN and bank.credits > 0:
-                        self._seal(bank_index, set_index, way_index)
+            bank.flush_owed = len(bank.waiting)
+            if not bank.flush_owed:
+                self._walk(bank_index)
         self._drain()
+
+    def _walk(self, bank_index):
+        bank = self.banks[bank_index]
+        for set_index, ways in enumerate(bank.sets):
+            for way_index, way in enumerate(ways):
+                if way.state == OPEN and bank.credits > 0:
+                    self._seal(bank_index, set_index, way_index)
 
     def _run_bank(self, bank_index):
         bank = self.banks[bank_index]
@@ -251,6 +259,10 @@ class ReferenceBuffer:
                 return
             bank.waiting.popleft()
             bank.head_evicted = False
+            if bank.flush_owed:
+                bank.flush_owed -= 1
+                if not bank.flush_owed:
+                    self._walk(bank_index)
 
     def _merge(self, bank_index, address, be, data):
         bank = self.banks[bank_index]
