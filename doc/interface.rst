@@ -273,7 +273,7 @@ for the mask SRAM. BIST_FAIL holds the result of the last completed run.
 Bit   Name           Access Meaning
 ===== ============== ====== ===================================================
 0     READY          RO     all banks ready and no BIST running
-1     FLUSH_BUSY     RO     a sweep walk is running in some bank
+1     FLUSH_BUSY     RO     a sweep walk is running or waiting in some bank
 2     EMPTY          RO     the buffer is empty (see below)
 3     BIST_BUSY      RO     from an accepted BIST_START, through the start
                             check, until all engines are done or the start
@@ -289,26 +289,26 @@ Bit   Name           Access Meaning
 The buffer is empty when all ways of all banks are INVALID and the host input
 register, the input and request queues, the seal FIFOs and buffers, the drain
 queue and its head, the request and order FIFOs, the drain path and the verify
-table are all empty. EMPTY is set only after the buffer has been empty for 8
-consecutive cycles. A sweep walk keeps a step in flight in every slot that
-nothing else takes, so EMPTY stays clear while FLUSH_BUSY is set, except in
-the first few cycles of a walk, since FLUSH_BUSY reaches STATUS through fewer
-registers than EMPTY. Once a flush has sealed all lines and all of them have
-been acknowledged, EMPTY is set and the counters agree with what was seen at
-the ports.
+table are all empty, and no bank runs a sweep walk. EMPTY is set only after
+the buffer has been empty for 8 consecutive cycles. It falls in the cycle in
+which FLUSH_BUSY rises, so the two are never set together. Once a flush has
+sealed all lines and all of them have been acknowledged, EMPTY is set and the
+counters agree with what was seen at the ports.
 
-Writing 1 to FLUSH sends a flush command to all banks. Writing 1 to
-BIST_START requests a BIST run with the backgrounds in BIST_BACKGROUNDS. The
-request is refused while BIST_BUSY is set, while READY or EMPTY is clear and
-while ``test_mode`` is high. A refused request sets BIST_REFUSED and changes
-nothing else. An accepted request sets BIST_BUSY, which holds ``host_ready``
-and ``media_rd_ready`` low, and EMPTY is checked again 8 cycles later. If a
-host write was transferred before ``host_ready`` fell, EMPTY is clear by then,
-the start is refused and BIST_BUSY falls. Otherwise the run starts, and
-BIST_DONE and BIST_FAIL are cleared. When the run completes, BIST_BUSY falls,
-BIST_DONE is set and BIST_FAIL shows the failing macros. READY rises when the
-banks have cleared their tag words again. A run of all four backgrounds takes
-10,243 core cycles from its start.
+Writing 1 to FLUSH sends a flush command to all banks. What it seals is given
+under Requests that meet. Writing 1 to BIST_START requests a BIST run with the
+backgrounds in BIST_BACKGROUNDS. The request is refused while BIST_BUSY is
+set, while READY or EMPTY is clear and while ``test_mode`` is high. A refused
+request sets BIST_REFUSED and changes nothing else. An accepted request sets
+BIST_BUSY, which holds ``host_ready`` and ``media_rd_ready`` low and stops the
+periodic sweep, and EMPTY is checked again 8 cycles later. If a host write was
+transferred before ``host_ready`` fell, or a periodic walk started before the
+sweep stopped (at the latest in the cycle after BIST_BUSY rose), EMPTY is
+clear by then, the start is refused and BIST_BUSY falls. Otherwise the run
+starts, and BIST_DONE and BIST_FAIL are cleared. When the run completes,
+BIST_BUSY falls, BIST_DONE is set and BIST_FAIL shows the failing macros.
+READY rises when the banks have cleared their tag words again. A run of all
+four backgrounds takes 10,243 core cycles from its start.
 
 SWEEP_INTERVAL, RETRY_LIMIT and BIST_BACKGROUNDS are copied into the core
 domain whenever they are written and after either reset ends. Until the first
@@ -359,7 +359,7 @@ Port                  Dir  Width Meaning
                                  pulse
 ``flush_req``         in   1     flush command, pulse
 ``flush_interval``    in   16    sweep interval in core cycles, 0 = off
-``flush_busy``        out  1     sweep walk running, level
+``flush_busy``        out  1     sweep walk running or waiting, level
 ``flush_empty``       out  1     bank empty, level
 ``bist_start``        in   1     BIST start, pulse
 ``bist_backgrounds``  in   4     backgrounds, sampled with ``bist_start``
@@ -438,12 +438,13 @@ Flush and sweep
 ---------------
 
 A ``flush_req`` pulse starts a sweep walk over the 64 sets at set 0, and
-restarts a running walk at set 0.
+restarts a running walk at set 0. Its steps wait until every write that the
+bank took on ``ing_valid`` up to the cycle of the pulse has merged.
 ``flush_interval`` is the number of cycles from the end of one walk to the
-start of the next, and 0 turns the periodic walk off. ``flush_busy`` is high
-while a walk runs. ``flush_empty`` is high when all ways are INVALID, the input
-queue, request queue and seal FIFO are empty, no operation is in flight and
-the drain output register is empty.
+start of the next, and 0 turns the periodic walk off. A periodic walk does not
+wait. ``flush_busy`` is high while a walk runs or waits. ``flush_empty`` is
+high when all ways are INVALID, the input queue, request queue and seal FIFO
+are empty, no operation is in flight and the drain output register is empty.
 
 BIST and test
 -------------
@@ -526,11 +527,19 @@ of the orders named.
      - It is dropped and DROPPED counts it. No acknowledgment, release or
        replay follows, and the verify table is unchanged.
    * - Flush during traffic
-     - The command restarts each bank's walk at set 0. All lines that are OPEN
-       when the command reaches a bank are sealed before that bank's walk
-       ends. Writes transferred after the command may or may not be sealed by
-       the walk, so the order is free. FLUSH_BUSY stays set while any walk
-       runs.
+     - The command restarts each bank's walk at set 0. Every write
+       transferred before the CONTROL write is sealed before that bank's walk
+       ends, including one that waits for a release at a full set. Writes
+       transferred during or after the CONTROL write may or may not be sealed
+       by the walk, so the order is free. FLUSH_BUSY stays set while any walk
+       runs or waits.
+   * - FLUSH with or during a BIST start
+     - A FLUSH written together with BIST_START, or while BIST_BUSY is set,
+       waits until BIST_BUSY falls. No walk reaches a bank between the start
+       check and the start of the engines. After a refused start the walk runs
+       and seals the writes that caused the refusal, and after a run the FLUSH
+       has no effect. A start written with FLUSH to an empty buffer runs,
+       unless a periodic walk has just started.
    * - BIST while traffic is offered
      - A start while the buffer is not empty is refused (BIST_REFUSED), and
        traffic goes on. ``host_ready`` falls one cycle after a start is

@@ -340,10 +340,22 @@ Sweep walk
 
 A walk visits the 64 sets in order. Each step seals the lowest OPEN way of the
 current set, and the walk moves on when a step finds no OPEN way or seals the
-last one, so a walk takes at most 256 steps. A flush command restarts the walk
-at set 0, even while one runs. All lines that are OPEN when the command
-reaches the bank are then sealed before ``flush_busy`` falls. The sweep
-interval counts from the end of the previous walk, so walks never overlap.
+last one, so a walk takes at most 256 steps. The sweep interval counts from
+the end of the previous walk, so walks never overlap.
+
+A flush command restarts the walk at set 0, even while one runs, and covers
+every write transferred before it. Writes transferred after the command may
+escape the walk. To keep this rule, the walk holds its steps until every write
+that was in the bank's input queue or pin register at the command has merged.
+The sweep counts the input queue beside the ingress for this, so it knows how
+many merges to wait for. Without the hold, a write that waits at a full set
+for a release would open its line after the walk had passed the set and stay
+OPEN. A walk started by the interval does not wait.
+
+The hold adds the time those writes take to merge, under 20 cycles in
+simulation for a full input queue whose writes do not wait. When one of them
+waits for a release, the walk starts after that release. ``flush_busy`` is
+high while the walk waits.
 
 Under sustained merges a step issues at least once in 16 slots (32 cycles)
 while seal credits are free and the request queue leaves the slot. A walk then
@@ -618,7 +630,9 @@ written before it.
 
 The buffer counts as empty only after it has been idle for 8 consecutive
 cycles, which covers status still on its way from the bank pins. STATUS.EMPTY
-and the BIST start check use this delayed value.
+and the BIST start check use this delayed value. A bank whose walk runs or
+waits counts as busy, and EMPTY falls in the cycle in which FLUSH_BUSY rises,
+3 cycles after the walk starts in the bank.
 
 Throughput
 ----------
@@ -709,6 +723,26 @@ cycles, so the start is refused and ``bist_busy`` falls. Otherwise
 bit 5 are captured when a run completes and cleared when the next run starts.
 After BIST each bank clears its tag words again, and READY rises when all
 banks are ready.
+
+A bank takes ``bist_start`` only while it is idle, so no sweep walk may reach
+a bank between the start check and the start. Counting from the first cycle of
+``bist_busy`` as cycle 0, the following holds.
+
+* The top drives ``flush_interval`` to 0 from cycle 1, so the banks' interval
+  timers start no walk after cycle 1.
+* A FLUSH written while ``bist_busy`` is high, or in the same write as
+  BIST_START, waits in the core registers until ``bist_busy`` falls. After a
+  refusal it then goes out, and its walk seals the writes that caused the
+  refusal. After a run the banks are still clearing their tags and ignore it.
+* The check in cycle 7 sees every walk that started in a bank up to cycle 4
+  as a clear EMPTY and refuses the start, which leaves 3 cycles of margin.
+* The banks take the start in cycle 10.
+
+A write of 0x3 to CONTROL on an empty buffer therefore runs BIST. A periodic
+walk that starts just before or after an accepted request gets the start
+refused. At a SWEEP_INTERVAL of 12 or less EMPTY is never set between walks,
+and at a few tens it is set for only a few cycles, so most starts are refused
+there. Write 0 to SWEEP_INTERVAL before you start BIST to avoid this.
 
 Scan
 ----
