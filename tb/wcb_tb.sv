@@ -11,7 +11,14 @@ module wcb_tb;
   localparam int TAG_CLEAR_CYCLES = 128;
   localparam int BIST_CYCLE_LIMIT = 30000;
   localparam int BIST_MIN_CYCLES = 2560;
+  localparam int BIST_ONE_BACKGROUND_CYCLES = 2563;
+  localparam int BIST_SETTLE_LIMIT = BIST_ONE_BACKGROUND_CYCLES + 1000;
   localparam int MAX_ERRORS = 10;
+
+  // outcomes of a BIST start
+  localparam int START_RAN = 0;
+  localparam int START_REFUSED = 1;
+  localparam int START_HUNG = 2;
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -2258,6 +2265,198 @@ module wcb_tb;
     end
   endtask
 
+  // end a hang with a core reset of the minimum length
+  task automatic reset_core();
+    note("core reset to end the hang");
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    #(MIN_RESET_NS);
+    rst_core_n = 1'b1;
+    wait_host_ready(600);
+    bist_expected = 1'b0;
+
+    // let the copy of the fabric registers arrive
+    wait_cycles(40);
+  endtask
+
+  // wait for host_ready and media_rd_ready at the ports
+  task automatic wait_ports_open(input int limit);
+    longint start;
+    start = cycle;
+    while (!(rst_core_n && host_ready && media_rd_ready)) begin
+      @(posedge clk_core);
+      if (cycle - start > limit) begin
+        fail($sformatf("host_ready=%0d media_rd_ready=%0d still %0d cycles after BIST ended", host_ready,
+                       media_rd_ready, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Follow a BIST_START that has just been written until it has run to BIST_DONE or been refused, and
+  // until host_ready and media_rd_ready are back. The start is taken before the write completes and
+  // checked 8 cycles later, so 40 cycles on a start still busy has passed its check.
+  task automatic settle_bist_start(input string label, output int outcome);
+    logic [31:0] status;
+    longint      start;
+    longint      host_before;
+    longint      readback_before;
+    bit          passed_check;
+    start = cycle;
+    host_before = host_ready_cycles;
+    readback_before = readback_ready_cycles;
+    wait_cycles(40);
+    reg_read(REG_STATUS, status);
+    passed_check = status[STATUS_BIST_BUSY];
+
+    // poll with a bound of one background's run, so that a start that never ends stops with a message
+    while (status[STATUS_BIST_BUSY] && cycle - start <= BIST_SETTLE_LIMIT) begin
+      if (host_ready_cycles != host_before || readback_ready_cycles != readback_before) begin
+        fail($sformatf("%s: host_ready or media_rd_ready high while STATUS shows BIST_BUSY", label));
+        host_before = host_ready_cycles;
+        readback_before = readback_ready_cycles;
+      end
+      wait_cycles(100);
+      reg_read(REG_STATUS, status);
+    end
+    if (status[STATUS_BIST_BUSY]) begin
+      fail($sformatf("%s: BIST start hung, STATUS 0x%08h %0d cycles after the write with neither BIST_DONE nor BIST_REFUSED, host_ready=%0d media_rd_ready=%0d",
+                     label, status, cycle - start, host_ready, media_rd_ready));
+      outcome = START_HUNG;
+      return;
+    end
+
+    // classify the start
+    if (status[STATUS_BIST_REFUSED]) begin
+      outcome = START_REFUSED;
+      reg_write(REG_STATUS, 32'd1 << STATUS_BIST_REFUSED);
+    end else if (passed_check && status[STATUS_BIST_DONE]) begin
+      outcome = START_RAN;
+    end else begin
+      fail($sformatf("%s: STATUS 0x%08h, the start neither ran to BIST_DONE nor was refused", label, status));
+      outcome = START_REFUSED;
+    end
+
+    wait_ports_open(1000);
+    bist_expected = 1'b0;
+  endtask
+
+  // FLUSH and BIST_START in one write to an idle buffer, after a different number of idle cycles each time
+  task automatic bist_start_with_flush(input int writes);
+    int outcome;
+    int ran;
+    int refused;
+    ran = 0;
+    refused = 0;
+    note($sformatf("bist: %0d writes of 0x3 to CONTROL on an idle buffer, sweep interval 0, one background", writes));
+    for (int index = 0; index < writes; index++) begin
+      wait_empty(2000);
+      wait_cycles(5 * index + random_below(5));
+      bist_expected = 1'b1;
+      readback_expected = 1'b0;
+      reg_write(REG_CONTROL, (32'd1 << CONTROL_FLUSH) | (32'd1 << CONTROL_BIST_START));
+      settle_bist_start($sformatf("write %0d of 0x3 to CONTROL", index + 1), outcome);
+      if (outcome == START_HUNG) begin
+        reset_core();
+        return;
+      end
+      ran += outcome == START_RAN;
+      refused += outcome == START_REFUSED;
+    end
+    wait_empty(3000);
+    note($sformatf("bist: of %0d writes of 0x3, %0d started a run and %0d were refused", writes, ran, refused));
+  endtask
+
+  // BIST_START after READY and EMPTY while the periodic walk runs, until enough starts have run
+  task automatic bist_start_between_walks(input int starts, input int attempts);
+    logic [31:0] status;
+    longint      start;
+    int          interval;
+    int          outcome;
+    int          ran;
+    int          refused;
+    ran = 0;
+    refused = 0;
+    note($sformatf("bist: BIST_START after READY and EMPTY with sweep intervals of 40 to 75, until %0d starts have run",
+                   starts));
+    for (int attempt = 0; attempt < attempts && ran < starts; attempt++) begin
+      interval = 40 + (13 * attempt) % 36;
+      reg_write(REG_SWEEP_INTERVAL, 32'(interval));
+
+      // poll STATUS at varied spacing, then write after a varied pause
+      start = cycle;
+      reg_read(REG_STATUS, status);
+      while (!(status[STATUS_READY] && status[STATUS_EMPTY])) begin
+        if (cycle - start > 3000) begin
+          fail($sformatf("buffer not READY and EMPTY between walks after 3000 cycles, STATUS 0x%08h", status));
+          return;
+        end
+        wait_cycles(random_below(24));
+        reg_read(REG_STATUS, status);
+      end
+      wait_cycles(random_below(16));
+      bist_expected = 1'b1;
+      readback_expected = 1'b0;
+      reg_write(REG_CONTROL, 32'd1 << CONTROL_BIST_START);
+      settle_bist_start($sformatf("BIST_START %0d, sweep interval %0d", attempt + 1, interval), outcome);
+      if (outcome == START_HUNG) begin
+        reset_core();
+        break;
+      end
+      ran += outcome == START_RAN;
+      refused += outcome == START_REFUSED;
+    end
+    note($sformatf("bist: between walks, %0d starts ran and %0d were refused", ran, refused));
+    set_sweep_interval(0);
+    wait_empty(3000);
+  endtask
+
+  // BIST_START and then FLUSH in a transfer of its own, with a growing number of idle bus cycles between
+  // them. Sent back to back, the FLUSH reaches the core about 20 cycles after the start, past its 8-cycle
+  // check, so the pair meets the check only if core accesses take fewer wait states.
+  task automatic bist_start_then_flush(input int tries);
+    ahb_result_t result;
+    realtime     started;
+    int          ids [$];
+    int          outcome;
+    int          ran;
+    int          refused;
+    ran = 0;
+    refused = 0;
+    note($sformatf("bist: BIST_START followed by FLUSH in a transfer of its own, %0d times", tries));
+    for (int gap = 0; gap < tries; gap++) begin
+      wait_empty(2000);
+      wait_cycles(random_below(8));
+      bist_expected = 1'b1;
+      readback_expected = 1'b0;
+      ids.push_back(u_ahb.submit(1'b1, HTRANS_NONSEQ, 1'b1, REG_CONTROL, HSIZE_WORD, 32'd1 << CONTROL_BIST_START, 0));
+      repeat (gap) begin
+        ids.push_back(u_ahb.submit(1'b1, HTRANS_IDLE, 1'b0, REG_STATUS, HSIZE_WORD, '0, 0));
+      end
+      ids.push_back(u_ahb.submit(1'b1, HTRANS_NONSEQ, 1'b1, REG_CONTROL, HSIZE_WORD, 32'd1 << CONTROL_FLUSH, 0));
+      foreach (ids[index]) begin
+        u_ahb.wait_result(ids[index], result);
+        if (result.error || result.aborted) begin
+          fail($sformatf("transfer %0d of a BIST_START and FLUSH pair did not end with OKAY", index));
+        end
+        if (index == 0) begin
+          started = result.finished;
+        end
+      end
+      ids.delete();
+      note($sformatf("bist: FLUSH completed %0.0f core cycles after BIST_START", (result.finished - started) / core_period_ns));
+      settle_bist_start($sformatf("BIST_START and FLUSH %0d idle cycles apart", gap), outcome);
+      if (outcome == START_HUNG) begin
+        reset_core();
+        return;
+      end
+      ran += outcome == START_RAN;
+      refused += outcome == START_REFUSED;
+    end
+    wait_empty(3000);
+    note($sformatf("bist: with a FLUSH after the start, %0d starts ran and %0d were refused", ran, refused));
+  endtask
+
   task automatic test_bist();
     logic [ADDR_BITS-1:0] address;
     logic [31:0]          status;
@@ -2364,6 +2563,17 @@ module wcb_tb;
     offered = cycle;
     wait_host_idle(2000);
     note($sformatf("bist: the waiting write was taken %0d cycles after done was seen", cycle - offered));
+    wait_acknowledged(2000);
+
+    // starts that meet a sweep walk
+    reg_write(REG_BIST_BACKGROUNDS, 32'h1);
+    wait_cycles(40);
+    bist_start_with_flush(8);
+    bist_start_between_walks(10, 60);
+    bist_start_then_flush(3);
+    reg_write(REG_BIST_BACKGROUNDS, BIST_BACKGROUNDS_DEFAULT);
+    wait_cycles(40);
+
     note("bist: traffic to every set after BIST");
     send_every_set(1);
     final_check();
@@ -2411,7 +2621,8 @@ module wcb_tb;
     random_state = {32'h9E37_79B9, seed} ^ 64'h7F4A_7C15_0000_0000;
     u_media.seed({seed, 32'hC0FF_EE11});
     case (test_name)
-      "sweep", "resets", "bist", "same_line", "conflict": watchdog_cycles = 40000;
+      "sweep", "resets", "same_line", "conflict": watchdog_cycles = 40000;
+      "bist": watchdog_cycles = 160000;
       "workload": watchdog_cycles = 60000;
       default: watchdog_cycles = 30000;
     endcase
