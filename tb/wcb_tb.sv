@@ -1550,6 +1550,64 @@ module wcb_tb;
     final_check();
   endtask
 
+  // Seal the four ways of one set with full lines whose readbacks the media keeps back, leave a partial
+  // write to a fifth address waiting in that set, flush, and return the readbacks once the walk has
+  // passed the set. The one flush must still seal the waiting write, which was transferred before it.
+  task automatic flush_with_waiting_write(input int bank, input int set, input int delay, output bit passed);
+    logic [ADDR_BITS-1:0] lines [5];
+    logic [31:0]          status;
+    longint               start;
+    bit                   empty;
+    bit                   fresh;
+    note($sformatf("sweep: bank %0d set %0d full with sealed lines, a fifth write waiting, flush, readbacks %0d cycles later",
+                   bank, set, delay));
+    passed = 1'b0;
+
+    // draw five different tags
+    for (int line = 0; line < 5; line++) begin
+      do begin
+        lines[line] = address_at(bank, set, random_tag());
+        fresh = 1'b1;
+        for (int other = 0; other < line; other++) begin
+          fresh &= lines[other] != lines[line];
+        end
+      end while (!fresh);
+    end
+
+    // seal four ways and keep their readbacks
+    u_media.hold(1'b1);
+    for (int line = 0; line < 4; line++) begin
+      send(lines[line], '1);
+    end
+    wait_sealed(lines, 4, 1000);
+
+    // a partial line that waits for a release in the full set
+    send(lines[4], byte_run(random_below(56), 8));
+    wait_host_idle(500);
+    wait_cycles(20);
+    flush();
+    wait_cycles(delay);
+    u_media.hold(1'b0);
+
+    // poll without another flush
+    start = cycle;
+    empty = 1'b0;
+    while (!empty && cycle - start <= 3000) begin
+      wait_cycles(32);
+      reg_read(REG_STATUS, status);
+      empty = status[STATUS_READY] && status[STATUS_EMPTY];
+    end
+    if (!empty || pending_total != 0) begin
+      fail($sformatf("one flush left %0d writes unacknowledged, STATUS 0x%08h after %0d cycles, fifth write 0x%09h written to the media %0d times",
+                     pending_total, status, cycle - start, lines[4], seals_of(lines[4])));
+      flush();
+      wait_acknowledged(3000);
+      return;
+    end
+    expect_versions(lines[4], 1, 1);
+    passed = 1'b1;
+  endtask
+
   task automatic test_sweep();
     logic [ADDR_BITS-1:0] address;
     logic [ADDR_BITS-1:0] old_lines [$];
@@ -1559,6 +1617,7 @@ module wcb_tb;
     longint               written;
     longint               bound;
     int                   interval;
+    bit                   passed;
 
     // flush of partial lines
     set_sweep_interval(0);
@@ -1636,6 +1695,12 @@ module wcb_tb;
     send_every_set(NUM_WAYS);
     wait_host_idle(4000);
     drain_all(12000);
+
+    // a write waiting at a full set as the flush arrives, until the first failure
+    passed = 1'b1;
+    for (int round = 0; round < 6 && passed; round++) begin
+      flush_with_waiting_write(round % NUM_BANKS, round % 3, 40 + 16 * round, passed);
+    end
 
     final_check();
   endtask

@@ -40,6 +40,7 @@ module wcb_tb_media
   int                    batch = 1;
   int                    corruptions = 0;
   bit                    readback_taken = 1'b0;
+  bit                    holding = 1'b0;
   logic [LINE_BYTES-1:0] data_beat_enable = '0;
   logic [63:0]           random_state = 64'h2545_F491_4F6C_DD1D;
 
@@ -84,6 +85,11 @@ module wcb_tb_media
 
   function automatic void set_batch(input int cycles);
     batch = cycles < 1 ? 1 : cycles;
+  endfunction
+
+  // keep every readback back until released, as a media whose reads lag far behind
+  function automatic void hold(input bit enable);
+    holding = enable;
   endfunction
 
   function automatic void corrupt(input logic [ADDR_BITS-1:0] address, input int count);
@@ -134,7 +140,7 @@ module wcb_tb_media
         readback_corrupt = 1'b0;
         readback_taken = 1'b0;
       end
-      if (!media_rd_valid && readbacks.size() > 0 && readbacks[0].due <= cycle) begin
+      if (!media_rd_valid && !holding && readbacks.size() > 0 && readbacks[0].due <= cycle) begin
         offer(readbacks.pop_front());
       end
     end
