@@ -899,7 +899,10 @@ module wcb_tb;
         last_pending = pending_total;
         last_change = cycle;
       end else if (cycle - last_change > 600) begin
-        // flush again, because a write still queued when the walk passed its set stays open
+        // A flush seals every write transferred before it, so a stop this long means a line left
+        // open. Flush again so that the run goes on to its other checks.
+        fail($sformatf("%0d writes transferred before the flush still unacknowledged, none for 600 cycles",
+                       pending_total));
         flush();
         last_change = cycle;
       end
