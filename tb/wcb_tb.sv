@@ -2475,6 +2475,11 @@ module wcb_tb;
       refused += outcome == START_REFUSED;
     end
     note($sformatf("bist: between walks, %0d starts ran and %0d were refused", ran, refused));
+
+    // the documented procedure must reach BIST_DONE at any sweep interval
+    if (ran == 0 && refused == attempts) begin
+      fail($sformatf("no BIST start ran in %0d attempts between walks", attempts));
+    end
     set_sweep_interval(0);
     wait_empty(3000);
   endtask
