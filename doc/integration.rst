@@ -321,15 +321,17 @@ Memory BIST runs March C- on all 25 macros in parallel in ``bist`` mode, with
 ``test_mode`` low and both clocks at full rate. You run it through AHB-Lite as
 follows.
 
-#. Stop offering host writes, write 1 to CONTROL bit 0 (FLUSH) and poll STATUS
-   until READY (bit 0) and EMPTY (bit 2) are set.
+#. Stop offering host writes, write 0 to SWEEP_INTERVAL (0x008), write 1 to
+   CONTROL bit 0 (FLUSH) and poll STATUS until READY (bit 0) and EMPTY (bit 2)
+   are set. With periodic walks running, EMPTY shows only between walks, never
+   at an interval of 12 or less, and most starts are then refused.
 #. Write the backgrounds to BIST_BACKGROUNDS (0x010), all four by default.
 #. Write 1 to CONTROL bit 1 (BIST_START).
 #. Poll STATUS. If BIST_REFUSED (bit 8) is set, clear it by writing 1 to it and
    start again from the first step. Otherwise wait for BIST_DONE (bit 4).
 #. Read BIST_FAIL (0x018). Bit 6k+m is macro m of bank k (0 tag, 1 to 4 data
    SRAMs 0 to 3, 5 mask), and bit 24 is the drain queue.
-#. Wait for READY before you offer traffic again.
+#. Wait for READY, and restore SWEEP_INTERVAL, before you offer traffic again.
 
 A run of all four backgrounds takes 10,243 core cycles (9.1 us) from its start,
 and the banks then clear their tag words. ``doc/bist_map.txt``, generated from

@@ -301,7 +301,10 @@ sealed all lines and all of them have been acknowledged, EMPTY is set and the
 counters agree with what was seen at the ports.
 
 Writing 1 to FLUSH sends a flush command to all banks. What it seals is given
-under Requests that meet. Writing 1 to BIST_START requests a BIST run with the
+under Requests that meet. While READY is set, a STATUS read issued after a
+FLUSH write has completed shows FLUSH_BUSY set until the walks end. A FLUSH
+that reaches the banks while they clear their tag words, after a reset or a
+BIST run, is ignored, since they then hold no line. Writing 1 to BIST_START requests a BIST run with the
 backgrounds in BIST_BACKGROUNDS. The request is refused while BIST_BUSY is
 set, while READY or EMPTY is clear and while ``test_mode`` is high. A refused
 request sets BIST_REFUSED and changes nothing else. An accepted request sets
