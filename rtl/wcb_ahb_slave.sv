@@ -19,13 +19,14 @@ module wcb_ahb_slave
   output logic        ahb_hresp,
   output logic [31:0] ahb_hrdata,
 
-  // core domain out of reset, seen in clk
+  // core domain out of reset, synchronized to clk
   input  logic        core_running,
 
   // core register access
   output logic        access_start,
   output logic [36:0] access_request,
   input  logic        access_ready,
+  input  logic        access_busy,
   input  logic        access_done,
   input  logic        access_abort,
   input  logic [31:0] access_response,
@@ -59,15 +60,14 @@ module wcb_ahb_slave
   localparam logic [2:0] RETRY_LIMIT_DEFAULT = 3'd2;
   localparam logic [3:0] BIST_BACKGROUNDS_DEFAULT = 4'hF;
 
-  typedef enum logic [2:0] {
-    STATE_IDLE,
-    STATE_ERROR_FIRST,
-    STATE_ERROR_SECOND,
-    STATE_CORE_WAIT,
-    STATE_CORE_BUSY
-  } state_t;
+  // transfer states
+  localparam logic [2:0] STATE_IDLE = 3'd0;
+  localparam logic [2:0] STATE_ERROR_FIRST = 3'd1;
+  localparam logic [2:0] STATE_ERROR_SECOND = 3'd2;
+  localparam logic [2:0] STATE_CORE_WAIT = 3'd3;
+  localparam logic [2:0] STATE_CORE_BUSY = 3'd4;
 
-  state_t      state_q;
+  logic [2:0]  state_q;
   logic        take;
   logic [3:0]  index;
   logic        mapped;
@@ -176,11 +176,14 @@ module wcb_ahb_slave
 
   // Start a core access only after the configuration copy has landed, so that a command
   // never overtakes a setting written before it.
-  assign access_start = (state_q == STATE_CORE_WAIT) && core_running && access_ready && !config_dirty_q && !config_busy;
+  assign access_start = (state_q == STATE_CORE_WAIT) && !ahb_hreadyout && !ahb_hresp && core_running && access_ready &&
+                        !config_dirty_q && !config_busy;
   assign access_request = {core_write_q, core_index_q, ahb_hwdata};
   assign core_waiting = (state_q == STATE_CORE_WAIT) || (state_q == STATE_CORE_BUSY);
 
-  // step the transfer
+  // Step the transfer. The branches follow the registered outputs rather than state_q alone, so
+  // that any state code, used or not, still ends a held transfer with the two-cycle ERROR response
+  // and then frees the bus.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= STATE_IDLE;
@@ -193,46 +196,52 @@ module wcb_ahb_slave
       core_index_q <= 4'd0;
     end else begin
       write_pending_q <= 1'b0;
-      unique case (state_q)
-        STATE_CORE_WAIT,
-        STATE_CORE_BUSY: begin
-          if (!core_running || access_abort) begin
-            state_q <= STATE_ERROR_FIRST;
-            ahb_hresp <= 1'b1;
-          end else if (access_done) begin
-            state_q <= STATE_IDLE;
-            ahb_hreadyout <= 1'b1;
-            ahb_hrdata <= core_write_q ? 32'd0 : access_response;
-          end else if (access_start) begin
-            state_q <= STATE_CORE_BUSY;
-          end
+
+      // take the next address phase
+      if (ahb_hreadyout) begin
+        ahb_hresp <= 1'b0;
+        ahb_hrdata <= 32'd0;
+        if (take && refuse) begin
+          state_q <= STATE_ERROR_FIRST;
+          ahb_hreadyout <= 1'b0;
+          ahb_hresp <= 1'b1;
+        end else if (take && core_register) begin
+          state_q <= STATE_CORE_WAIT;
+          ahb_hreadyout <= 1'b0;
+          core_write_q <= ahb_hwrite;
+          core_index_q <= index;
+        end else if (take) begin
+          state_q <= STATE_IDLE;
+          write_pending_q <= ahb_hwrite;
+          write_index_q <= index;
+          ahb_hrdata <= ahb_hwrite ? 32'd0 : read_value;
+        end else begin
+          state_q <= STATE_IDLE;
         end
-        STATE_ERROR_FIRST: begin
-          state_q <= STATE_ERROR_SECOND;
+
+      // end the ERROR response
+      end else if (ahb_hresp) begin
+        state_q <= STATE_ERROR_SECOND;
+        ahb_hreadyout <= 1'b1;
+
+      // wait for the core
+      end else if (core_waiting) begin
+        if (!core_running || access_abort || (state_q == STATE_CORE_BUSY && !access_busy)) begin
+          state_q <= STATE_ERROR_FIRST;
+          ahb_hresp <= 1'b1;
+        end else if (access_done) begin
+          state_q <= STATE_IDLE;
           ahb_hreadyout <= 1'b1;
+          ahb_hrdata <= core_write_q ? 32'd0 : access_response;
+        end else if (access_start) begin
+          state_q <= STATE_CORE_BUSY;
         end
-        default: begin
-          ahb_hresp <= 1'b0;
-          ahb_hrdata <= 32'd0;
-          if (take && refuse) begin
-            state_q <= STATE_ERROR_FIRST;
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp <= 1'b1;
-          end else if (take && core_register) begin
-            state_q <= STATE_CORE_WAIT;
-            ahb_hreadyout <= 1'b0;
-            core_write_q <= ahb_hwrite;
-            core_index_q <= index;
-          end else if (take) begin
-            state_q <= STATE_IDLE;
-            write_pending_q <= ahb_hwrite;
-            write_index_q <= index;
-            ahb_hrdata <= ahb_hwrite ? 32'd0 : read_value;
-          end else begin
-            state_q <= STATE_IDLE;
-          end
-        end
-      endcase
+
+      // refuse a held transfer that no state accounts for
+      end else begin
+        state_q <= STATE_ERROR_FIRST;
+        ahb_hresp <= 1'b1;
+      end
     end
   end
 
@@ -241,13 +250,13 @@ module wcb_ahb_slave
   // together with the assertions.
   logic reset_seen = 1'b0;
 
-  // check for transfers during a core access
+  // check for transfers while the bus is held
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
     if (rst_n && reset_seen) begin
-      assert (!(take && core_waiting));
+      assert (!(take && !ahb_hreadyout));
     end
   end
 

@@ -53,6 +53,7 @@ module wcb_ctrl
   logic        access_start;
   logic [36:0] access_request_fab;
   logic        access_ready;
+  logic        access_busy;
   logic        access_done;
   logic        access_abort;
   logic [31:0] access_response_fab;
@@ -70,17 +71,20 @@ module wcb_ctrl
   logic [24:0] bist_fail;
   logic        bist_refused;
 
-  // see the other domain's reset
-  wcb_reset_sync u_core_reset_fab_sync (
-    .clk      (clk_fab),
-    .rst_in_n (rst_core_n),
-    .rst_out_n(core_running_fab)
+  // See the other domain's reset. A plain two-flop synchronizer is used here, not a reset
+  // synchronizer, so that each flag falls on an edge of its own clock as well as rises on one. A
+  // flag that fell between edges would reach the slave's state flops and the handshake flags
+  // asynchronously, and they could resolve differently.
+  wcb_sync u_core_reset_fab_sync (
+    .clk(clk_fab),
+    .d  (rst_core_n),
+    .q  (core_running_fab)
   );
 
-  wcb_reset_sync u_fab_reset_core_sync (
-    .clk      (clk_core),
-    .rst_in_n (rst_fab_n),
-    .rst_out_n(fab_running_core)
+  wcb_sync u_fab_reset_core_sync (
+    .clk(clk_core),
+    .d  (rst_fab_n),
+    .q  (fab_running_core)
   );
 
   // serve the bus and fabric registers
@@ -103,6 +107,7 @@ module wcb_ctrl
     .access_start   (access_start),
     .access_request (access_request_fab),
     .access_ready   (access_ready),
+    .access_busy    (access_busy),
     .access_done    (access_done),
     .access_abort   (access_abort),
     .access_response(access_response_fab),
@@ -123,7 +128,7 @@ module wcb_ctrl
     .src_start       (access_start),
     .src_request     (access_request_fab),
     .src_ready       (access_ready),
-    .src_busy        (),
+    .src_busy        (access_busy),
     .src_done        (access_done),
     .src_abort       (access_abort),
     .src_response    (access_response_fab),

@@ -45,7 +45,8 @@ module wcb_handshake #(
     .q  (acknowledge_sync)
   );
 
-  // derive the source flags
+  // Derive the source flags. Each peer-running input must change only on edges of its own side's
+  // clock, because it reaches several flops in the cycle in which it changes.
   assign src_ready = !request_q && !acknowledge_sync && src_peer_running;
   assign src_busy = request_q;
   assign src_done = request_q && acknowledge_sync && src_peer_running;

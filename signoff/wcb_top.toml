@@ -57,11 +57,19 @@ names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", 
   "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "AHB-Lite inputs that no register of the block reads"
 
+# Running flags: each raw reset is also seen by the other clock through a plain wcb_sync, whose
+# output changes only on that clock's edges
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_fab_n"]
+to = ["u_ctrl.u_core_reset_fab_sync.stage1", "u_ctrl.u_fab_reset_core_sync.stage1"]
+reason = "outside reset pins sampled as data by a two-flop wcb_sync on the other clock, whose output tells that side that the other domain is running"
+
 # Resets, asserted asynchronously at the pins and released through wcb_reset_sync in each domain
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
-reason = "outside pins that reach only the reset synchronizers of both clocks"
+reason = "outside pins that reach only two-flop chains: the reset synchronizer of their own clock and the running-flag synchronizer of the other clock"
 
 # Request and acknowledge flags of the AHB-Lite register crossings
 [[crossing]]
