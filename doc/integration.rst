@@ -67,18 +67,21 @@ block's pin.
 
 Both resets are active low and may be asserted asynchronously, alone or
 together, in any cycle. Each is released through a synchronizer in its own
-domain, so you need not align the release with a clock. The 20 ns minimum
-covers the longest handshake abort across the two clocks with a margin of more
-than two. In ``shift`` mode both clocks must run at 100 MHz, because top chain
-73 holds the ``clk_fab`` flops.
+domain, so you need not align the release with a clock. The other domain sees
+each reset through a synchronizer on its own clock. The 20 ns minimum covers
+the longest abort of a crossing, 12.7 ns (Specification, Resets), with room
+for the spread of the reset nets. In ``shift`` mode both clocks must run at
+100 MHz, because top chain 73 holds the ``clk_fab`` flops.
 
-After ``rst_core_n`` rises, each bank clears its 64 tag words (128 cycles), and
-``host_ready`` and ``media_rd_ready`` stay low until all banks are ready. The
-core registers answer ERROR until two ``clk_fab`` edges after ``rst_core_n``
-rises, and normally from the fourth edge at the latest. After ``rst_fab_n``
-rises, the slave ignores an address phase at the first two ``clk_fab`` edges
-and samples one from the fourth edge at the latest, so your AHB master must not
-start a transfer before the fourth edge.
+When ``rst_core_n`` falls, a core-register access in progress ends with ERROR,
+or with OKAY and its read data if the core had already answered it
+(Interface, Resets). After ``rst_core_n`` rises, each bank clears its 64 tag
+words (128 cycles), and ``host_ready`` and ``media_rd_ready`` stay low until
+all banks are ready. The core registers answer ERROR until two ``clk_fab``
+edges after ``rst_core_n`` rises, and normally from the fourth edge at the
+latest. After ``rst_fab_n`` rises, the slave ignores an address phase at the
+first two ``clk_fab`` edges and samples one from the fourth edge at the latest,
+so your AHB master must not start a transfer before the fourth edge.
 
 Floorplan and pins
 ==================

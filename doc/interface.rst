@@ -558,8 +558,11 @@ does at the ports. Both together act as the union of the two.
        edge. A write transferred in the cycle in which the reset falls is lost
        with the other unacknowledged writes. ``media_wr_valid`` and
        ``ack_valid`` are low from that edge, even in the middle of a beat. A
-       core-register access ends with ERROR, and an access in progress when the
-       reset falls also ends with ERROR. The AHB registers keep their values.
+       core-register access ends with ERROR, unless the core answered it before
+       the reset. Such an access can still end with OKAY and its read data at
+       one of the first four ``clk_fab`` edges after the fall. An access in
+       progress when the reset falls has ended by the sixth edge. The AHB
+       registers keep their values.
      - A write offered waits, since ``host_ready`` stays low until all banks
        have cleared their tag words (128 cycles and a few register stages). A
        readback offered waits likewise. A core-register access whose address

@@ -65,10 +65,13 @@ ASAP7 scan flop has an asynchronous reset. The synchronizer flops are the only
 asynchronous-reset flops in the design, and they are kept out of the scan
 chains. Datapath registers have no reset.
 
-Each domain also synchronizes the other domain's raw reset with its clock.
-It can then tell when the other side is in reset and aborts any handshake in
-progress with it. The top registers its synchronized core reset and drives the
-``rst_n`` input of each bank from a flop.
+Each domain also samples the other domain's raw reset with a plain two-flop
+synchronizer (``wcb_sync``) on its own clock. The resulting running flag
+changes only on edges of that clock, as it falls and as it rises, and every
+flop that reads it sees the same value. While the flag is low the domain
+aborts any handshake in progress with the other side. The top registers its
+synchronized core reset and drives the ``rst_n`` input of each bank from a
+flop.
 
 ============== =================================== ================ ==========
 Reset          Clears                              Leaves running   Minimum
@@ -84,14 +87,16 @@ Reset          Clears                              Leaves running   Minimum
 The minimum length follows from the crossings, because the logic behind each
 synchronizer sees its reset for at least two clock edges after release
 whatever the length of the pulse. The longest case is a core reset in the
-middle of a crossing. The core-side flag is cleared at the first ``clk_core``
-edge (0.9 ns). The cleared value must then pass the two ``clk_fab``
-synchronizer stages, plus one cycle for a first stage that resolves late
-(7.5 ns), before the fabric side leaves its abort state. This gives 8.4 ns. A
-fabric reset in the middle of a crossing needs one ``clk_fab`` cycle and three
-``clk_core`` cycles, 5.2 ns. The minimum of 20 ns is more than twice the longer
-case and holds 22 ``clk_core`` and 8 ``clk_fab`` cycles at full rate, which
-leaves room for the spread of the reset nets across the die. The minimum
+middle of a core-register access. The fabric's running flag falls after the two
+``clk_fab`` synchronizer stages, plus one cycle for a first stage that resolves
+late (7.5 ns). The fabric drops its request at the next edge (2.5 ns), and the
+dropped request must pass the two ``clk_core`` stages, plus one late cycle
+(2.7 ns), before the core side leaves reset. This gives 12.7 ns. A fabric reset
+in the middle of a crossing drops the request at the first or second
+``clk_fab`` edge (5 ns), and the core sees the drop within three ``clk_core``
+cycles (2.7 ns), 7.7 ns. The minimum of 20 ns is more than 1.5 times the
+longer case and holds 22 ``clk_core`` and 8 ``clk_fab`` cycles at full rate,
+which leaves room for the spread of the reset nets across the die. The minimum
 applies in ``func`` and ``bist`` mode. In ``shift`` mode both resets are held
 high.
 
