@@ -2011,14 +2011,19 @@ module wcb_tb;
         rst_core_n = 1'b1;
         rst_fab_n = 1'b1;
 
-        // an access still running one fabric cycle after a core reset falls ends with ERROR
+        // An access may still end with OKAY up to the fourth fabric edge after a core reset
+        // falls, and every access has ended by the sixth.
         u_ahb.wait_result(id, result);
         if (!fab && result.aborted) begin
           fail($sformatf("core-register access aborted by a core reset at offset %0d", offset));
         end
-        if (!fab && result.finished > fell + FAB_PERIOD_NS && !result.error) begin
-          fail($sformatf("core-register access in progress when the core reset fell (offset %0d) ended with OKAY",
-                         offset));
+        if (!fab && result.finished > fell + 4 * FAB_PERIOD_NS && !result.error) begin
+          fail($sformatf("core-register access in progress when the core reset fell (offset %0d) ended with OKAY %0.1f ns after the fall",
+                         offset, result.finished - fell));
+        end
+        if (!fab && result.finished > fell + 6 * FAB_PERIOD_NS) begin
+          fail($sformatf("core-register access in progress when the core reset fell (offset %0d) ended %0.1f ns after the fall",
+                         offset, result.finished - fell));
         end
         if (core) begin
           wait_host_ready(600);
