@@ -132,3 +132,33 @@ check-clock-slew-selftest:
 	@$(call expect_fail,$(call check_env,wcb_bank) $(PYTHON) scripts/check_clock_slew.py wcb_bank \
 	  --sdc tests/cases/clock_slew_limit_{mode}.sdc --modes func --corners SS --odb $(call latest_odb,wcb_bank) \
 	  --estimate,clock_slew_selftest,^clock slew: MISS)
+
+# Own testbenches of wcb_top, which force the slave's state register and so stay out of the
+# main bench
+TEST_DIR := build/tests
+VERILATOR ?= verilator
+TEST_TIMEOUT ?= 900
+TEST_MODELS := tb/models/sram_model_pkg.sv tb/models/sram_model.sv $(sort $(wildcard tb/models/fakeram*.sv)) \
+  tests/models/icg_cell.sv
+test_verilator = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --build-jobs $(THREADS) --Mdir $(@D) -o $(@F)
+
+.PHONY: test-core-reset
+
+# Build a bench, showing the end of the log if Verilator stops
+build_bench = mkdir -p $(@D); echo "$(1): building $(@D)"; \
+  $(test_verilator) $(2) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; echo "$(1): FAIL the bench did not build"; exit 1; }
+
+# Run a bench under a time limit, which passes only with its own pass line and no FAIL line
+run_bench = set -o pipefail; timeout $(TEST_TIMEOUT) $(1) 2>&1 | tee $(2) \
+  && grep -qx "$(3)" $(2) && ! grep -q "FAIL" $(2)
+
+# Core reset during a core-register access
+$(TEST_DIR)/core_reset/wcb_core_reset_tb: $(RTL) $(TEST_MODELS) tb/wcb_tb_pkg.sv tests/wcb_core_reset_tb.sv
+	@$(call build_bench,test-core-reset,--top-module wcb_core_reset_tb $^)
+
+test-core-reset: $(TEST_DIR)/core_reset/wcb_core_reset_tb
+	@start=$$(date +%s); \
+	if $(call run_bench,$<,$(TEST_DIR)/core_reset/run.log,CORE RESET PASS); then \
+	  echo "test-core-reset: PASS in $$(( $$(date +%s) - start )) s"; \
+	else echo "test-core-reset: FAIL, see $(TEST_DIR)/core_reset/run.log"; exit 1; fi
