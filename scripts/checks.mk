@@ -133,8 +133,8 @@ check-clock-slew-selftest:
 	  --sdc tests/cases/clock_slew_limit_{mode}.sdc --modes func --corners SS --odb $(call latest_odb,wcb_bank) \
 	  --estimate,clock_slew_selftest,^clock slew: MISS)
 
-# Own testbenches of wcb_top, which force the slave's state register and so stay out of the
-# main bench
+# Own testbenches of wcb_top, which force the slave's state register or set NUM_VERIFY and so stay
+# out of the main bench
 TEST_DIR := build/tests
 VERILATOR ?= verilator
 TEST_TIMEOUT ?= 900
@@ -142,8 +142,9 @@ TEST_MODELS := tb/models/sram_model_pkg.sv tb/models/sram_model.sv $(sort $(wild
   tests/models/icg_cell.sv
 test_verilator = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --build-jobs $(THREADS) --Mdir $(@D) -o $(@F)
+RETIRE_ENTRIES := 8 16 24
 
-.PHONY: test-core-reset
+.PHONY: test-core-reset test-retire-rate
 
 # Build a bench, showing the end of the log if Verilator stops
 build_bench = mkdir -p $(@D); echo "$(1): building $(@D)"; \
@@ -162,3 +163,16 @@ test-core-reset: $(TEST_DIR)/core_reset/wcb_core_reset_tb
 	if $(call run_bench,$<,$(TEST_DIR)/core_reset/run.log,CORE RESET PASS); then \
 	  echo "test-core-reset: PASS in $$(( $$(date +%s) - start )) s"; \
 	else echo "test-core-reset: FAIL, see $(TEST_DIR)/core_reset/run.log"; exit 1; fi
+
+# Retire rate of full-line writes at each accepted verify table size
+$(TEST_DIR)/retire_%/wcb_retire_tb: $(RTL) $(TEST_MODELS) tb/wcb_tb_pkg.sv tb/wcb_tb_media.sv tests/wcb_retire_tb.sv
+	@$(call build_bench,test-retire-rate,--assert -GNUM_VERIFY=$* --top-module wcb_retire_tb $^)
+
+test-retire-rate: $(RETIRE_ENTRIES:%=$(TEST_DIR)/retire_%/wcb_retire_tb)
+	@failed=""; for entries in $(RETIRE_ENTRIES); do \
+	  bench=$(TEST_DIR)/retire_$$entries/wcb_retire_tb; \
+	  $(call run_bench,$$bench,$(TEST_DIR)/retire_$$entries/run.log,RETIRE PASS) || failed="$$failed $$entries"; \
+	done; \
+	grep -h "period" $(RETIRE_ENTRIES:%=$(TEST_DIR)/retire_%/run.log) || true; \
+	if [ -n "$$failed" ]; then echo "test-retire-rate: FAIL at NUM_VERIFY$$failed"; exit 1; fi; \
+	echo "test-retire-rate: PASS"
