@@ -91,7 +91,7 @@ model-test:
 
 # Continuous integration
 # The bank is placed and judged on its placed database, the top on its netlist.
-ci: check model-test early-wcb_top check-floorplan-wcb_bank early-placed-wcb_bank
+ci: check model-test early-wcb_top check-floorplan-wcb_bank early-placed-wcb_bank test-core-reset test-retire-rate
 
 # Sign-off of every level: each is built to GDS and its hand-off views, the bank's whole run goes
 # ahead of the top's, and the project's own checks follow. A level's verdict is kept so that the
