@@ -146,9 +146,11 @@ RETIRE_ENTRIES := 8 16 24
 
 .PHONY: test-core-reset test-retire-rate
 
-# Build a bench, showing the end of the log if Verilator stops
+# Build a bench, showing the end of the log if Verilator stops. Verilator leaves an unchanged
+# binary untouched, so touch it to keep make from building it again.
 build_bench = mkdir -p $(@D); echo "$(1): building $(@D)"; \
-  $(test_verilator) $(2) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; echo "$(1): FAIL the bench did not build"; exit 1; }
+  $(test_verilator) $(2) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; echo "$(1): FAIL the bench did not build"; exit 1; }; \
+  touch $@
 
 # Run a bench under a time limit, which passes only with its own pass line and no FAIL line
 run_bench = set -o pipefail; timeout $(TEST_TIMEOUT) $(1) 2>&1 | tee $(2) \
