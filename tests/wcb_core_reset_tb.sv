@@ -26,10 +26,10 @@ module wcb_core_reset_tb
   localparam real FORCE_DELAY_NS = 0.05;
   localparam real FORCE_HOLD_NS = 0.05;
 
-  // The bus must be free again by this edge after the fall. Interface, Resets gives no edge after
-  // the fall at which an access in progress may still end with OKAY.
-  localparam int RELEASE_LIMIT = 16;
-  localparam int OKAY_EDGES = 0;
+  // Interface, Resets: an access answered before the fall may still end with OKAY at one of the
+  // first four clk_fab edges after it, and every access in progress has ended by the sixth.
+  localparam int RELEASE_LIMIT = 6;
+  localparam int OKAY_EDGES = 4;
 
   // clocks and resets
   logic clk_core = 1'b0;

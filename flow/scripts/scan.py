@@ -135,12 +135,15 @@ unknown = [root for root in domains if root.startswith("?")]
 if unknown:
     sys.exit(f"scan: clocks that reach no port: {unknown}")
 
-# A first synchronizer stage takes its D from a flop of another domain
+# A first synchronizer stage takes its D from a flop of another domain, or from a reset pin, which
+# the other domain's running flag samples
 domain_of = {inst.getName(): root for root, flops in domains.items() for inst in flops}
 first_stages = set()
 for inst in swapped:
     source = through_buffers(inst.findITerm("D").getNet())
-    if isinstance(source, odb.dbITerm) and is_flop(source.getInst()):
+    if isinstance(source, odb.dbBTerm) and source.getName().startswith("rst_"):
+        first_stages.add(inst.getName())
+    elif isinstance(source, odb.dbITerm) and is_flop(source.getInst()):
         source_root = domain_of.get(source.getInst().getName(), clock_root(source.getInst()))
         if source_root != domain_of[inst.getName()]:
             first_stages.add(inst.getName())
