@@ -109,7 +109,8 @@ Mode       Clocks                 Controls
 ========== ====================== =============================================
 ``func``   1.125 GHz and 400 MHz  ``test_mode`` = 0, ``scan_en`` = 0, BIST
                                   select held at 0 by case analysis
-``shift``  both at 100 MHz        ``test_mode`` = 1, ``scan_en`` = 1
+``shift``  both at 100 MHz        ``test_mode`` = 1, ``scan_en`` free and
+                                  timed against its port budget
 ``bist``   1.125 GHz and 400 MHz  ``test_mode`` = 0, March C- running, BIST
                                   select held at 1
 ========== ====================== =============================================

@@ -6,7 +6,7 @@ if {![check_setup -unconstrained_endpoints -verbose]} {
   error "unconstrained endpoints in $::env(SDC)"
 }
 
-# Free the test and BIST selects that each sign-off mode holds by case analysis. Placement and
+# Free the test and BIST selects that the sign-off modes hold by case analysis. Placement and
 # repair then see the functional, BIST and shift paths in one run, and the scan enable's fanout.
 unset_case_analysis [get_ports {test_mode scan_en}]
 set bist_selects [get_pins -quiet *bist_sel_q*/QN]
@@ -14,10 +14,14 @@ if {[llength $bist_selects]} {
   unset_case_analysis $bist_selects
 }
 
-# test_mode and scan_en are static within every mode, and the shift mode times the scan enable
-# at its own period. Here they are left untimed, or the scan enable's 8,000 loads would look
-# critical at the core period.
-set_false_path -from [get_ports {test_mode scan_en}]
+# Leave test_mode untimed, since every sign-off mode holds it by case analysis
+set_false_path -from [get_ports test_mode]
+
+# Time scan_en as the shift mode does. Its setup gets six core periods, which stay inside the room
+# that the 10 ns shift period leaves after its port budget at either level, and its hold stays on
+# the launching edge. The stages then build and hold-repair its tree to the scan flops.
+set_multicycle_path -setup 6 -from [get_ports scan_en]
+set_multicycle_path -hold 5 -from [get_ports scan_en]
 
 # Wire parasitics and layers
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -83,8 +83,8 @@ proc worst_endpoint {inst} {
 # limit, the ones with the most slack first, until the tile is at the target, and at most one cell
 # on the worst path to each endpoint. A delay cell moved 10 to 21 um cost 24 to 43 ps on the
 # placement estimate of REL2's timing ECO database. Registers, clock cells, fixed cells, cells
-# within the hold margin and untimed cells stay: the scan enable's repeaters, which only the false
-# path times, moved in T45 and left 61 scan enable pins of the readback registers over the slew
+# within the hold margin and untimed cells stay: the scan enable's repeaters, then untimed behind a
+# false path, moved in T45 and left 61 scan enable pins of the readback registers over the slew
 # limit, and the host data inputs' hold cells missed hold by 2.1 ps at FF after the route. The moved cells go to tiles below the target, in up to three passes:
 # a tile that the moves fill above the limit is thinned in the next, and no cell goes back to a
 # tile that was above the target. Returns the number of cells moved.

@@ -9,10 +9,14 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Mode
 # Functional and BIST modes run with scan and test off. QN of every bist_sel_q flop carries its
-# inverse, so 1 there holds the BIST select at 0 and 0 holds it at 1.
+# inverse, so 1 there holds the BIST select at 0 and 0 holds it at 1. The timing view leaves scan_en
+# free, so that it carries the bank's scan enable arcs to the top's shift mode, and the top holds
+# scan_en at 0 in its own func and bist modes.
 if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
+  if {![info exists ::timing_view]} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   set_case_analysis 1 [get_pins *bist_sel_q*/QN]
 }
 # BIST mode times the SRAM paths through the BIST ports of the wrappers and the comparators.
@@ -21,10 +25,10 @@ if {$sdc_mode eq "bist"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_pins *bist_sel_q*/QN]
 }
-# Shift mode holds every clock gate open and the SRAMs disabled through test_mode.
+# Shift mode holds every clock gate open and the SRAMs disabled through test_mode. scan_en stays
+# free, so that its tree to every scan flop is timed against its port budget.
 if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # On-chip variation

@@ -27,10 +27,10 @@ if {$sdc_mode eq "bist"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_pins *bist_sel_q*/QN]
 }
-# Shift mode holds every clock gate open and the SRAMs disabled through test_mode.
+# Shift mode holds every clock gate open and the SRAMs disabled through test_mode. scan_en stays
+# free, so that its tree to every scan flop and bank pin is timed against its port budget.
 if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # On-chip variation
@@ -97,6 +97,14 @@ port_budget output $fab_edge $ahb_delay [get_ports {ahb_hreadyout ahb_hresp ahb_
 # budget of the other clock into a crossing.
 set test_delay [dict get {func 355 bist 355 shift 4000} $sdc_mode]
 port_budget input $core_edge $test_delay [get_ports {test_mode scan_en}]
+
+# scan_en also drives the SE pins of the fabric chain. In shift mode it takes the same budget on
+# clk_fab too, because its clk_core budget reaches those flops only through the bound between the
+# clocks, which has no hold check.
+if {$sdc_mode eq "shift"} {
+  port_budget input $fab_edge $test_delay [get_ports scan_en] -add_delay
+}
+
 set core_chain_in {}
 set core_chain_out {}
 for {set bit 0} {$bit < 80} {incr bit} {
