@@ -106,10 +106,19 @@ build/%/floorplan.odb: build/%/synth.v $(PNR_SCRIPTS)/libraries.tcl $(PNR_SCRIPT
 
 build/wcb_top/floorplan.odb: $(BANK_LEF) $(BANK_EARLY_LIB)
 
-# The top's placement stages read the bank's early view
+# The top's placement stages read the bank's early view, and its tree and route stages the
+# finished bank's view. With wcb_top_BUDGET_VIEW = 1 each is the budget view made from it (below),
+# so that every repair from placement on keeps the top's side of a bank pin inside the share that
+# the bank was signed off with. The ECOs after the route read the real views.
+wcb_top_BUDGET_VIEW ?= 1
+budget_view_on = $(filter 1,$(wcb_top_BUDGET_VIEW))
 TOP_PLACE_TARGETS := $(addprefix build/wcb_top/,floorplan.odb pdn.odb global_place.odb scan.odb placed.odb \
   reports/place_func.rpt reports/route_estimate.rpt)
-$(TOP_PLACE_TARGETS): BANK_LIB = $(BANK_EARLY_LIB)
+$(TOP_PLACE_TARGETS): BANK_LIB = $(if $(budget_view_on),build/wcb_top/budget/early/wcb_bank_SS.lib,$(BANK_EARLY_LIB))
+$(TOP_PLACE_TARGETS): $(if $(budget_view_on),build/wcb_top/budget/early/wcb_bank_SS.lib)
+TOP_ROUTE_TARGETS := $(addprefix build/wcb_top/,cts.odb global_route.odb routed.odb)
+$(TOP_ROUTE_TARGETS): BANK_LIB = $(if $(budget_view_on),build/wcb_top/budget/wcb_bank_SS.lib,build/wcb_bank/views/wcb_bank_SS.lib)
+$(TOP_ROUTE_TARGETS): $(if $(budget_view_on),build/wcb_top/budget/wcb_bank_SS.lib)
 
 # Taps, power grid and pins
 build/%/pdn.odb: build/%/floorplan.odb $(PNR_SCRIPTS)/pdn.tcl $(PNR_SCRIPTS)/grid_%.tcl \
@@ -250,6 +259,15 @@ build/wcb_top/budget/wcb_bank_SS.lib: build/wcb_bank/views/wcb_bank_SS.lib build
 	$(PYTHON) $(PNR_SCRIPTS)/budget_view.py $< $@ --period $(CORE_PERIOD) --uncertainty $(CORE_SETUP_UNCERTAINTY) \
 	  --margin $(wcb_top_BUDGET_MARGIN)
 	cp build/wcb_bank/views/wcb_bank_FF.lib $(@D)/wcb_bank_FF.lib
+
+# The placed bank's view gives a tree path of some 1.9 ns from its unbuilt clock net, which the top's
+# placement stages do not use, since they time ideal clocks. Its budgets count from an ideal clock.
+build/wcb_top/budget/early/wcb_bank_SS.lib: $(BANK_EARLY_LIB) build/wcb_bank/early/wcb_bank_FF.lib \
+    $(PNR_SCRIPTS)/budget_view.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(PNR_SCRIPTS)/budget_view.py $< $@ --period $(CORE_PERIOD) --uncertainty $(CORE_SETUP_UNCERTAINTY) \
+	  --margin $(wcb_top_BUDGET_MARGIN) --insertion 0
+	cp build/wcb_bank/early/wcb_bank_FF.lib $(@D)/wcb_bank_FF.lib
 
 build/wcb_top/budget_eco.odb: build/wcb_top/timing_eco.odb build/wcb_top/budget/wcb_bank_SS.lib \
     flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc $(PNR_SCRIPTS)/budget_eco.tcl $(STAGE_SCRIPTS)

@@ -16,6 +16,7 @@ parser.add_argument("--period", type=float, required=True, help="clk_core period
 parser.add_argument("--uncertainty", type=float, required=True, help="setup uncertainty, ps")
 parser.add_argument("--share", type=float, default=0.5, help="share of the period outside the bank")
 parser.add_argument("--margin", type=float, default=0.0, help="taken from the top's share, ps")
+parser.add_argument("--insertion", type=float, help="clock insertion in ps, in place of the view's own")
 parser.add_argument("--skip", default="scan_in,scan_out,scan_en,test_mode", help="pins kept as written")
 args = parser.parse_args()
 
@@ -74,6 +75,8 @@ for name, start, end in pin_blocks(text):
 if clock is None:
     fail(f"no clock pin in {args.view}")
 clock_pin, insertion = clock
+if args.insertion is not None:
+    insertion = args.insertion
 print(f"budget view: clock pin {clock_pin}, insertion {insertion:.1f} ps at the late corner")
 
 # Budgets, counted from the mean register latency
