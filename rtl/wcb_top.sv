@@ -238,10 +238,18 @@ module wcb_top
     .rst_out_n(fab_rst_n)
   );
 
-  // register the core reset for the top and for each bank
+  // register the core reset for the top
   always_ff @(posedge clk_core) begin
     rst_n <= core_rst_n;
-    bank_rst_n <= {NUM_BANKS{core_rst_n}};
+  end
+
+  // Register it again for each bank, kept apart so that each copy can be placed beside its bank.
+  // Synthesis merged the four equal registers, and the one left drove all four banks' reset pins
+  // through more than 600 ps of wire.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_reset
+    (* keep *) always_ff @(posedge clk_core) begin
+      bank_rst_n[bank] <= core_rst_n;
+    end
   end
 
   // north-west bank
