@@ -145,7 +145,11 @@ module wcb_bank
   logic                  fifo_empty;
 
   // drain, clear and status
-  logic                  drain_free;
+  logic [1:0]            drain_held;
+  logic                  drain_staged;
+  logic                  line_read_next;
+  logic                  line_read_odd;
+  logic                  line_read_done;
   logic                  clear_write;
   logic [SET_BITS-1:0]   clear_set;
   logic                  idle;
@@ -156,7 +160,9 @@ module wcb_bank
   logic [WORD_BITS-1:0]  tag_wd;
   logic [WORD_BITS-1:0]  tag_rd;
   logic                  line_ce;
+  logic                  line_we;
   logic [7:0]            line_addr;
+  logic [7:0]            line_write_addr;
   logic [LINE_BITS-1:0]  data_rd;
   logic [LINE_BYTES-1:0] mask_rd;
 
@@ -266,8 +272,12 @@ module wcb_bank
     .drq_head_set       (drq_head_set),
     .drq_head_way       (drq_head_way),
     .drq_pop            (drq_pop),
-    .drain_free         (drain_free),
-    .drain_staged       (s1_drain),
+    .drain_held         (drain_held),
+    .drain_staged       (drain_staged),
+    .merge_write        (s1_merge_write),
+    .line_read_next     (line_read_next),
+    .line_read_odd      (line_read_odd),
+    .line_read_done     (line_read_done),
     .merge_pending      (merge_pending),
     .merge_in_flight    (merge_in_flight),
     .merge_tag          (merge_tag),
@@ -401,23 +411,25 @@ module wcb_bank
 
   // hold the drained line for the top
   wcb_bank_drain_output u_drain_output (
-    .clk       (clk_core),
-    .rst_n     (rst_n_q),
-    .test_mode (test_mode),
-    .phase     (phase),
-    .s1_drain  (s1_drain),
-    .s1_way    (s1_way),
-    .s1_word   (s1_word),
-    .data_word (data_rd),
-    .mask_word (mask_rd),
-    .drn_valid (drn_valid),
-    .drn_data  (drn_data),
-    .drn_be    (drn_be),
-    .drn_tag   (drn_tag),
-    .drn_crc   (drn_crc),
-    .drn_count (drn_count),
-    .drn_grant (drn_grant),
-    .drain_free(drain_free)
+    .clk           (clk_core),
+    .rst_n         (rst_n_q),
+    .test_mode     (test_mode),
+    .phase         (phase),
+    .s1_drain      (s1_drain),
+    .line_read_done(line_read_done),
+    .s1_way        (s1_way),
+    .s1_word       (s1_word),
+    .data_word     (data_rd),
+    .mask_word     (mask_rd),
+    .drn_valid     (drn_valid),
+    .drn_data      (drn_data),
+    .drn_be        (drn_be),
+    .drn_tag       (drn_tag),
+    .drn_crc       (drn_crc),
+    .drn_count     (drn_count),
+    .drn_grant     (drn_grant),
+    .drain_held    (drain_held),
+    .drain_staged  (drain_staged)
   );
 
   // nothing buffered and nothing in flight
@@ -444,12 +456,21 @@ module wcb_bank
   // ready for merges once the tags are clear
   assign ing_ready = ready;
 
-  // Reads take the slot cycles and writes the cycles between, so the ports never collide.
+  // Reads take the slot cycles and writes the cycles between, so the ports never collide. A drain
+  // read may also take a write cycle that no line write uses.
   assign tag_ce = phase ? tag_read : (tag_write || clear_write);
   assign tag_addr = phase ? tag_read_set : (clear_write ? clear_set : s2_set);
   assign tag_wd = clear_write ? '0 : written_word;
-  assign line_ce = phase ? data_read : data_write;
-  assign line_addr = phase ? {data_read_way, s0_set} : {s2_way, s2_set};
+  assign line_ce = phase ? data_read && !line_read_done : data_write || line_read_odd;
+  assign line_we = !phase && !line_read_odd;
+  assign line_addr = phase ? {data_read_way, s0_set} : line_write_addr;
+
+  // set the write-cycle address at the slot edge, for the write two slots on or an early drain read
+  always_ff @(posedge clk_core) begin
+    if (phase) begin
+      line_write_addr <= line_read_next ? {drq_head_way, tag_read_set} : {s1_way, s1_set};
+    end
+  end
 
   // memories
   wcb_sram #(
@@ -477,7 +498,7 @@ module wcb_bank
     .clk      (clk_core),
     .test_mode(test_mode),
     .ce       (line_ce),
-    .we       (!phase),
+    .we       (line_we),
     .addr     (line_addr),
     .wd       (line_q[0*DATA_SLICE +: DATA_SLICE]),
     .bist_sel (bist_sel),
@@ -495,7 +516,7 @@ module wcb_bank
     .clk      (clk_core),
     .test_mode(test_mode),
     .ce       (line_ce),
-    .we       (!phase),
+    .we       (line_we),
     .addr     (line_addr),
     .wd       (line_q[1*DATA_SLICE +: DATA_SLICE]),
     .bist_sel (bist_sel),
@@ -513,7 +534,7 @@ module wcb_bank
     .clk      (clk_core),
     .test_mode(test_mode),
     .ce       (line_ce),
-    .we       (!phase),
+    .we       (line_we),
     .addr     (line_addr),
     .wd       (line_q[2*DATA_SLICE +: DATA_SLICE]),
     .bist_sel (bist_sel),
@@ -531,7 +552,7 @@ module wcb_bank
     .clk      (clk_core),
     .test_mode(test_mode),
     .ce       (line_ce),
-    .we       (!phase),
+    .we       (line_we),
     .addr     (line_addr),
     .wd       (line_q[3*DATA_SLICE +: DATA_SLICE]),
     .bist_sel (bist_sel),
@@ -549,7 +570,7 @@ module wcb_bank
     .clk      (clk_core),
     .test_mode(test_mode),
     .ce       (line_ce),
-    .we       (!phase),
+    .we       (line_we),
     .addr     (line_addr),
     .wd       (mask_q),
     .bist_sel (bist_sel),

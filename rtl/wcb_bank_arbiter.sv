@@ -15,8 +15,12 @@ module wcb_bank_arbiter
   output logic                drq_pop,
 
   // drain path
-  input  logic                drain_free,
+  input  logic [1:0]          drain_held,
   input  logic                drain_staged,
+  input  logic                merge_write,
+  output logic                line_read_next,
+  output logic                line_read_odd,
+  output logic                line_read_done,
 
   // input queue
   input  logic                merge_pending,
@@ -61,6 +65,7 @@ module wcb_bank_arbiter
   logic evict_owed;
   logic release_seen;
   logic slot_open;
+  logic [2:0] drain_lines;
   logic drain_ok;
   logic request_go;
   logic retry_ok;
@@ -79,8 +84,10 @@ module wcb_bank_arbiter
     end
   end
 
-  // Only one drain read may be between issue and the drain output register.
-  assign drain_ok = drain_free && !s0_drain && !drain_staged;
+  // The drain output and spare registers hold two lines, so at most two drain reads may be
+  // between issue and grant.
+  assign drain_lines = 3'(drain_held) + 3'(s0_drain) + 3'(drain_staged);
+  assign drain_ok = drain_lines <= 3'd1;
   assign request_go = drq_head_valid && (drq_head_release || drain_ok);
 
   // A waiting head merge issues again after a release, or at once when its eviction
@@ -123,6 +130,22 @@ module wcb_bank_arbiter
       s0_set <= tag_read_set;
       s0_tag <= merge_tag;
       s0_way <= drq_head_way;
+    end
+  end
+
+  // A drain read takes the data SRAMs at the write edge after its issue when the merge two slots
+  // ahead writes no line there, and then skips its read at b+2. Its line reaches the drain
+  // registers a cycle sooner. The choice is registered at the issue edge, so that the SRAM address
+  // keeps a single multiplexer behind the tag compare.
+  assign line_read_next = slot_open && request_go && !drq_head_release && !merge_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_read_odd <= 1'b0;
+      line_read_done <= 1'b0;
+    end else begin
+      line_read_odd <= phase && line_read_next;
+      line_read_done <= line_read_odd;
     end
   end
 
