@@ -63,10 +63,11 @@ module wcb_bank_request_queue
     end
   end
 
-  assign head_valid = count != '0;
-  assign head_release = entry_release[head];
-  assign head_set = entry_set[head];
-  assign head_way = entry_way[head];
+  // An empty queue presents the request from its pin register, a cycle before it is stored.
+  assign head_valid = count != '0 || valid_q;
+  assign head_release = count == '0 ? release_q : entry_release[head];
+  assign head_set = count == '0 ? set_q : entry_set[head];
+  assign head_way = count == '0 ? way_q : entry_way[head];
   assign empty = count == '0 && !valid_q;
 
   // pointers and credit
