@@ -41,10 +41,13 @@ module wcb_drain_queue
   logic [2:0]              slots_used;
   logic                    spare_valid;
   logic [ENTRY_BITS-1:0]   spare_entry;
+  logic                    third_valid;
+  logic [ENTRY_BITS-1:0]   third_entry;
 
-  // read ahead while fewer than two entries are held or in flight
-  assign slots_used = 3'(head_valid) + 3'(spare_valid) + 3'(read_stage1) + 3'(read_stage2);
-  assign read_issue = stored != '0 && slots_used < 3'd2;
+  // Read ahead while fewer than three entries are held or in flight, so that the head can be popped
+  // every other cycle.
+  assign slots_used = 3'(head_valid) + 3'(spare_valid) + 3'(third_valid) + 3'(read_stage1) + 3'(read_stage2);
+  assign read_issue = stored != '0 && slots_used < 3'd3;
   assign push_taken = push_valid && !read_issue;
 
   // shared single port
@@ -88,35 +91,42 @@ module wcb_drain_queue
     end
   end
 
-  // head and spare valid
+  // head, spare and third
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
-    end else begin
-      if (pop && spare_valid) begin
-        spare_valid <= read_stage2;
-      end else if (pop || !head_valid) begin
-        head_valid <= read_stage2;
-      end else if (read_stage2) begin
-        spare_valid <= 1'b1;
+      third_valid <= 1'b0;
+    end else if (pop) begin
+      head_valid <= spare_valid || read_stage2;
+      spare_valid <= third_valid || (spare_valid && read_stage2);
+      third_valid <= third_valid && read_stage2;
+    end else if (read_stage2) begin
+      head_valid <= 1'b1;
+      spare_valid <= head_valid;
+      third_valid <= spare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_entry <= spare_valid ? spare_entry : rd_q;
+      spare_entry <= third_valid ? third_entry : rd_q;
+      third_entry <= rd_q;
+    end else if (read_stage2) begin
+      if (!head_valid) begin
+        head_entry <= rd_q;
+      end
+      if (head_valid && !spare_valid) begin
+        spare_entry <= rd_q;
+      end
+      if (spare_valid) begin
+        third_entry <= rd_q;
       end
     end
   end
 
-  // head and spare data
-  always_ff @(posedge clk) begin
-    if (pop && spare_valid) begin
-      head_entry <= spare_entry;
-    end else if (pop || !head_valid) begin
-      head_entry <= rd_q;
-    end
-    if (read_stage2) begin
-      spare_entry <= rd_q;
-    end
-  end
-
-  assign empty = stored == '0 && !head_valid && !spare_valid && !read_stage1 && !read_stage2;
+  assign empty = stored == '0 && !head_valid && !spare_valid && !third_valid && !read_stage1 && !read_stage2;
 
   // Arm the checks at the first reset. This flag has an initial value because gate-level runs
   // start every other flop, the reset register included, at any value. Synthesis removes it
@@ -131,7 +141,7 @@ module wcb_drain_queue
     if (rst_n && reset_seen) begin
       assert (!(push_taken && stored == (POINTER_BITS+1)'(DEPTH)));
       assert (!(pop && !head_valid));
-      assert (!(read_stage2 && spare_valid && !pop));
+      assert (!(read_stage2 && third_valid && !pop));
     end
   end
 
