@@ -97,11 +97,17 @@ variant "$messages" "$BUILD_DIR/messages_short_requests.m" "${narrow[@]/REQUEST_
 check messages_short_requests "$BUILD_DIR/messages_short_requests.m" error
 
 for rule in FORWARD_WORD BYPASS_PREVIOUS BYPASS_SWEEP_SEAL BASE_FROM_PREVIOUS \
-            FORWARD_LINE SEAL_PASSES_ON SKIP_PREVIOUS_WAY DRAIN_WAITS_IN_FLIGHT; do
+            FORWARD_LINE SEAL_PASSES_ON SKIP_PREVIOUS_WAY; do
   name=pipeline_no_$(echo "$rule" | tr 'A-Z' 'a-z')
   variant "$pipeline" "$BUILD_DIR/$name.m" "$rule=false"
   check "$name" "$BUILD_DIR/$name.m" error
 done
+
+# Two ways never put three lines on the drain path, so the drain rule is checked with one register
+variant "$pipeline" "$BUILD_DIR/pipeline_one_register.m" DRAIN_REGISTERS=1
+check pipeline_one_register "$BUILD_DIR/pipeline_one_register.m" pass
+variant "$pipeline" "$BUILD_DIR/pipeline_no_drain_waits_in_flight.m" DRAIN_REGISTERS=1 DRAIN_WAITS_IN_FLIGHT=false
+check pipeline_no_drain_waits_in_flight "$BUILD_DIR/pipeline_no_drain_waits_in_flight.m" error
 
 # Report
 if [ "$failures" -ne 0 ]; then

@@ -16,6 +16,7 @@ const
   MERGE_LIMIT: 3;
   SEAL_FIFO_DEPTH: 4;
   DRAIN_CREDITS: 3;
+  DRAIN_REGISTERS: 2;
 
   -- Design rules. run_models.sh turns each one off in turn and expects an error.
   FORWARD_WORD: true;
@@ -86,11 +87,6 @@ type
     way: way_t;
   end;
 
-  response_r: record
-    valid: boolean;
-    way: way_t;
-  end;
-
   top_t: enum { NONE, QUEUED, AT_TOP, READING, DRAINED, RELEASING };
 
   decision_r: record
@@ -122,7 +118,8 @@ var
   sweep_request: boolean;
   sweep_way: way_t;
   request: request_r;
-  response: response_r;
+  responses: array[0..DRAIN_REGISTERS-1] of way_t;
+  response_count: 0..DRAIN_REGISTERS;
   seal_fifo: array[0..SEAL_FIFO_DEPTH-1] of way_t;
   seal_count: 0..SEAL_FIFO_DEPTH;
   credits: 0..DRAIN_CREDITS;
@@ -211,9 +208,16 @@ begin
        & (op.action = HIT | op.action = ALLOCATE | op.action = SEAL | op.action = FREE);
 end;
 
-function drain_in_flight(): boolean;
+function drains_in_flight(): 0..2;
+var count: 0..2;
 begin
-  return ops[0].kind = DRAIN | ops[1].kind = DRAIN;
+  count := 0;
+  for k := 0 to 1 do
+    if ops[k].kind = DRAIN then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
 -- Ghost seal, in program order
@@ -421,10 +425,10 @@ begin
       undefine op.write;
     end;
 
-    -- load the drain output register
+    -- load the drain output register, or the spare behind it
     if op.kind = DRAIN then
-      if response.valid then
-        error "drain output register overwritten";
+      if response_count = DRAIN_REGISTERS then
+        error "drain registers overrun";
       end;
       if !same_line(op.read_line, committed[op.way].line) then
         error "drained line differs from its writes";
@@ -432,8 +436,8 @@ begin
       if !same_line(op.entry.crc, op.read_line) | op.entry.count != committed[op.way].count then
         error "drained CRC or count differs from the line";
       end;
-      response.valid := true;
-      response.way := op.way;
+      responses[response_count] := op.way;
+      response_count := response_count + 1;
       undefine op.entry;
     end;
     undefine op.read_line;
@@ -596,7 +600,11 @@ end;
 procedure even_edge();
 var drain_allowed: boolean;
 begin
-  drain_allowed := !response.valid & (!DRAIN_WAITS_IN_FLIGHT | !drain_in_flight());
+  if DRAIN_WAITS_IN_FLIGHT then
+    drain_allowed := response_count + drains_in_flight() < DRAIN_REGISTERS;
+  else
+    drain_allowed := response_count < DRAIN_REGISTERS;
+  end;
   compare();
   merge_stage();
 
@@ -623,7 +631,7 @@ end;
 
 function top_choice(take: boolean; grant: boolean; action: top_action_t; way: way_t): boolean;
 begin
-  if (take & seal_count = 0) | (grant & !response.valid) then
+  if (take & seal_count = 0) | (grant & response_count = 0) then
     return false;
   end;
   switch action
@@ -653,11 +661,16 @@ begin
     seal_count := seal_count - 1;
   end;
 
-  -- take the drain response
+  -- take the oldest drain response, and move the spare up
   if grant then
-    top[response.way] := DRAINED;
-    undefine response;
-    response.valid := false;
+    top[responses[0]] := DRAINED;
+    for k := 0 to DRAIN_REGISTERS - 1 do
+      if k + 1 < response_count then
+        responses[k] := responses[k + 1];
+      end;
+    end;
+    undefine responses[response_count - 1];
+    response_count := response_count - 1;
   end;
 
   -- start a sweep step, pop with a drain read, or release
@@ -708,8 +721,8 @@ begin
   undefine sweep_way;
   undefine request;
   request.valid := false;
-  undefine response;
-  response.valid := false;
+  undefine responses;
+  response_count := 0;
   undefine seal_fifo;
   seal_count := 0;
   credits := DRAIN_CREDITS;
