@@ -172,7 +172,9 @@ order, and version N+1 is not sent before version N has been acknowledged.
 
 Without contention a line's data beat appears at most six cycles after the
 bank's drain read. The design takes three cycles for ``u_bank0`` and
-``u_bank1`` and four for ``u_bank2`` and ``u_bank3``.
+``u_bank1`` and four for ``u_bank2`` and ``u_bank3``. Without contention a
+replay's data beat follows its readback by 11 or 12 cycles for ``u_bank0`` and
+``u_bank1`` and by 12 or 13 for ``u_bank2`` and ``u_bank3``.
 
 Readbacks
 =========
@@ -401,22 +403,24 @@ bank (DRQ_QUEUE_DEPTH) and spends one per request. The bank pulses
 ``drq_credit`` once for each entry that leaves its request queue, which happens
 when the operation starts. The bank carries out the requests strictly in the
 order in which they were sent. A drain read at the head of the queue waits
-while the drain output register is full or an earlier drain read has not yet
-reached it, so at most one drain read per bank is in flight. The requests
-behind it wait too, and a release can thus wait behind a drain read whose line
-has not been granted.
+while two lines of the bank wait for their grants or are on their way to the
+drain output and spare registers, so at most two drain reads per bank are
+between issue and grant. The requests behind it wait too, and a release can
+thus wait behind a drain read whose line has no room yet.
 
 Drain responses
 ---------------
 
 ``drn_valid`` is high while the drain output register holds a line, and the
-line, mask, tag, CRC and count stay stable until the line is granted.
-``drn_valid`` rises two edges after the bank's read of the line from its data
-SRAMs. The top pulses ``drn_grant`` in cycle c when it has captured the line at
-edge c. The bank captures the grant at edge c+1 and clears ``drn_valid`` at edge c+2, so
-``drn_valid`` is still high in cycles c and c+1. The top ignores it in those
-two cycles. The top grants a bank only when the merge register that it feeds
-is empty and the bank is at the head of the order FIFO.
+line, mask, tag, CRC and count stay stable until the line is granted. A line
+enters the register two edges after the bank's read of it from its data SRAMs,
+or, when it arrives while the register waits for a grant, later from the spare
+register behind it. The top pulses ``drn_grant`` in cycle c when it has
+captured the line at edge c. The bank captures the grant at edge c+1, and at
+edge c+2 it clears ``drn_valid`` or loads its next line, so ``drn_valid`` is
+still high in cycles c and c+1. The top ignores it in those two cycles. The
+top grants a bank only when the merge register that it feeds is empty and the
+bank is at the head of the order FIFO.
 
 Seal events and credits
 -----------------------

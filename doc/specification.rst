@@ -245,7 +245,9 @@ b+5    write set word write line, mask seal event pushed into the seal FIFO
 ====== ============== ================ ========================================
 
 Reads fall on even edges of the bank phase and writes on odd edges. The one
-port of each macro thus never sees a read and a write together at full rate.
+port of each macro thus never sees a read and a write together at full rate. A
+drain read may also read its line at an odd edge that no write uses (see Drain
+reads).
 
 Forwarding
 ----------
@@ -326,14 +328,25 @@ Drain reads
 -----------
 
 A drain read reads the tag word (tag, CRC and count), then reads the line and
-mask at edge b+2, and loads the bank's drain output register two edges later.
-``drn_valid`` rises with that load, and the register drives the ``drn_``
-outputs until the top grants them. At most one drain read per bank is in
-flight. A drain read issues only when the output register is empty or is
-emptied at that edge and no other drain read is between issue and the
-register. Otherwise a second read could overrun the line that waits for its
-grant. The request queue is served strictly in order, so a release can wait
-behind a drain read whose line has not been granted.
+mask, and its line arrives two edges after that read. The line is read at b+1
+when no line is written there, which is the case unless the operation two
+slots ahead merged into a line, and otherwise at b+2. It therefore arrives at
+b+3 or b+4.
+
+An arriving line enters the drain output register if that register is empty
+or is emptied at that edge. Otherwise it enters a spare register behind it,
+and moves up at the edge that empties the output register. ``drn_valid`` rises
+with the first load, and the output register drives the ``drn_`` outputs until
+the top grants them. Lines of one bank thus leave it in the order of their
+drain reads, and a second line is ready for the top two cycles after the first
+is granted. A drain read issues only while at most one other line of the bank
+waits for its grant or is on its way to the registers, so no line ever finds
+both registers full.
+
+An empty request queue offers a request in the cycle after the bank captures
+it at its ``drq_`` pins, so a drain read can issue two cycles after the top
+sends it. The request queue is served strictly in order, so a release can wait
+behind a drain read that waits for room.
 
 Sweep walk
 ----------
@@ -460,8 +473,8 @@ Drain queue
 
 The drain queue is one 256 x 34 SRAM holding the sealed lines in sequence
 order. Push and pop share its port. The pop reads ahead into a head register
-and a spare register, and a read-ahead has priority over a push, which waits in
-its seal buffer.
+and two spare registers, which lets the sequencer pop every other cycle, and a
+read-ahead has priority over a push, which waits in its seal buffer.
 
 ======== ========== ===========================================================
 Bits     Field      Use
@@ -528,7 +541,8 @@ register is the north merge point.
 ======================= =======================================================
 Register                Role
 ======================= =======================================================
-bank drain output       holds its line until granted on ``drn_grant``
+bank drain output       holds its line until granted on ``drn_grant``, with
+                        a spare register behind it for the bank's next line
 south merge register    takes ``u_bank2`` or ``u_bank3``, whichever is at the
                         head of the south order FIFO, placed in the spine at
                         the level of the channel
@@ -537,7 +551,7 @@ media output register   north merge point, takes ``u_bank0``, ``u_bank1`` or
                         FIFO says, then sends the data beat and the seal beat
 ======================= =======================================================
 
-Each register takes a line only while it is empty. The media output register
+Each merge point takes a line only while it is empty. The media output register
 takes the next line on the edge at which the seal beat leaves, so it passes one
 line every two cycles, the rate of the media port with its data beat and seal
 beat per line. Because the merge points grant only the bank at the head of
@@ -628,36 +642,48 @@ operations per cycle against one host write per cycle. For the sustained
 workload (eight writes of eight bytes per line, addresses hashed evenly) each
 line costs eight merges, one drain read and one release. At one host write per
 cycle each bank then uses 0.3125 of its 0.5 operations per cycle, and lines
-retire at one per eight cycles. This needs 64 / 8 = 8 verify entries busy on
-average, which is all of them at NUM_VERIFY = 8. The host port and the verify
-table therefore bound the workload together. With the steady-state period of 64
-cycles per entry (below), the table alone allows about 1,000 merges per 1,000
-cycles (estimate). The goal is at least 900, and the workload run
-measures 968 (``FIGURE merges_per_kcycle``).
+retire at one per eight cycles. This needs about 62 / 8 = 7.8 verify entries
+busy on average, nearly all of them at NUM_VERIFY = 8. The host port and the
+verify table therefore bound the workload together. With the period of about
+62 cycles per entry (below), the table alone allows about 1,030 merges per
+1,000 cycles (estimate). The goal is at least 900, and the workload run
+measures 957 (``FIGURE merges_per_kcycle``).
 
 A verify entry is held from the drain read that allocates it, at the top's
-sequencer, to its release. Without contention the seal beat is accepted 10
-cycles after the allocation. The testbench media model returns each readback 49
-cycles after the seal beat, and the acknowledgment and release follow 5 cycles
-after the readback is accepted at ``media_rd_*``. An uncontended entry is
-therefore held exactly 64 cycles, and NUM_VERIFY entries retire one line per
-64 / NUM_VERIFY cycles, eight cycles at 8 entries.
+sequencer, to its release. Without contention the seal beat is accepted 8 to
+11 cycles after the allocation: 8 for a northern bank whose request reaches it
+in time for its next slot, and one cycle more each for a request that reaches
+the bank in the second cycle of a slot, for a southern bank, and for a drain
+read that reads its line at b+2 because the bank writes a line at b+1. The
+testbench media model returns each readback 49 cycles after the seal beat, and
+the release follows 4 cycles after the readback is accepted at ``media_rd_*``,
+one cycle ahead of the acknowledgment. The entry can be allocated again in the
+cycle of its release. An uncontended entry is therefore held 61 to 64 cycles,
+and NUM_VERIFY entries retire one line every 64 / NUM_VERIFY cycles or faster.
 
-The release is sent one cycle before the acknowledgment, and the entry can be
-allocated again in the cycle of its release, so the shortest period of an
-entry, from one allocation to the next, is 63 cycles. Full-line writes seal at
-each merge and are bounded by the verify table. Under this load a line that
-reaches its bank in the second cycle of the bank's slot, or passes the south
-merge register, waits one more cycle, and the media port takes a line every
-two cycles, so each entry's period is 64 cycles in the steady state. The
-workload run measures ``FIGURE retire_cycles_per_line`` of 7.92 at 8 entries,
-or 63.4 entry cycles per line against the specification's 64. Note that the
-bench counts from the first acknowledgment of one train of NUM_VERIFY lines to
-the last of another, so its figure reads about 0.6 entry cycles under the
-steady-state period at 8 entries, and up to 0.3 over it at 24 (estimates from
-a cycle trace of the workload run). The drain queue meanwhile fills at about
-0.875 lines per cycle, until the drain queue credits stop the host after about
-290 cycles (estimate).
+Full-line writes seal at each merge and are bounded by the verify table. The
+table below gives the period for full-line writes to random addresses, one
+offered every cycle, with ``media_wr_ready`` high and each readback returned
+49 cycles after its seal beat. The period is taken between the 640th and the
+960th acknowledgment after cycle 2,000, for eight address seeds (simulation of
+``wcb_top`` at each NUM_VERIFY).
+
+========== =============== =====================
+NUM_VERIFY Cycles per line Entry cycles per line
+========== =============== =====================
+8          7.75 to 7.77    62.0 to 62.2
+16         3.88 to 3.90    62.2 to 62.4
+24         2.60 to 2.63    62.4 to 63.2
+========== =============== =====================
+
+At 24 entries the media port is busy about three quarters of the time. A line
+that finds the port busy, or that follows a line of its own bank by less than
+three cycles, waits at its bank, and these waits make up the difference to the
+uncontended period. The workload run takes full-line writes with banks and
+sets in turn and measures ``FIGURE retire_cycles_per_line`` of 7.68 at 8
+entries, or 61.4 entry cycles per line. The drain queue meanwhile fills at
+about 0.87 lines per cycle, until the drain queue credits stop the host after
+about 290 cycles (estimate).
 
 BIST and scan
 =============
@@ -1099,10 +1125,11 @@ and the 34-bit address compare. Each stage therefore keeps about 400 ps of the
 Drain read to data beat
 -----------------------
 
-A drain read reads the data SRAMs at bank edge b+2, and the line enters the
-bank's drain output register at b+4. A northern bank's line enters the media
-output register at b+5. A southern bank's line passes the south merge register
-at b+5 and enters the media output register at b+6. Without contention the
+A drain read reads the data SRAMs at bank edge b+1 or b+2 (see Drain reads),
+and the line enters the bank's drain output register two edges later. A
+northern bank's line enters the media output register at the next edge. A
+southern bank's line passes the south merge register at the next edge and
+enters the media output register one edge after that. Without contention the
 data beat therefore appears 3 cycles after the read for a northern bank and 4
 for a southern one, within the 6 allowed (measured in simulation).
 
@@ -1146,7 +1173,9 @@ A drain read that the sequencer pops while a release waits alone in the
 request FIFO can go ahead of that release, as in the top's request FIFO.
 The pipeline model follows one bank cycle by cycle from issue to write-back,
 and checks that no way is sealed twice, that merged data and the tag word
-equal the writes and that the drain output register is never overrun.
+equal the writes and that the drain output and spare registers are never
+overrun. Its two ways can never put three lines on the drain path, so the
+drain rule is switched off in a variant with one drain register.
 
 ========================== ========================================= ==========
 Run                        Size                                      Result
@@ -1160,16 +1189,23 @@ Run                        Size                                      Result
                            queue of one and a request FIFO of two    states in
                                                                      3 to 4 s,
                                                                      no error
-``pipeline``               one bank, one set of two ways, two tags,  3,190,184
+``pipeline``               one bank, one set of two ways, two tags,  3,470,869
                            two-byte lines, merge limit 3, seal FIFO  states in
-                           of four, three drain credits              73 to 83
-                                                                     s, no
-                                                                     error
+                           of four, three drain credits, two drain   169 s on
+                           registers                                 3
+                                                                     threads,
+                                                                     no error
+``pipeline_one_register``  as above with one drain register          3,190,184
+                                                                     states in
+                                                                     158 s on
+                                                                     3
+                                                                     threads,
+                                                                     no error
 ========================== ========================================= ==========
 
-The times are those of two runs of ``make model`` on 4 threads. Each design
-rule in the models can be switched off, and ``make model`` expects an error for
-each one. Every rule switched off yields an error. The search runs on several
+The message model times are those of two runs of ``make model`` on 4 threads.
+Each design rule in the models can be switched off, and ``make model`` expects
+an error for each one. Every rule switched off yields an error. The search runs on several
 threads, so the first counterexample found can differ from run to run. The
 table gives a counterexample that each rule-off run has shown and the
 testbench run that covers the same case in the RTL.
@@ -1227,8 +1263,8 @@ testbench run that covers the same case in the RTL.
        The line seals at write-back and the sweep seals it again.
      - ``same_line`` (a line made full followed by a sweep step or a missing
        merge in its set)
-   * - ``DRAIN_WAITS_IN_FLIGHT`` (pipeline)
-     - Drain reads of two ways in consecutive slots. The second overwrites the
+   * - ``DRAIN_WAITS_IN_FLIGHT`` (pipeline, one drain register)
+     - Drain reads of two ways in consecutive slots. The second overruns the
        drain output register before the first line is granted.
      - ``stalls`` (back-to-back drain reads to one bank under stall)
 
