@@ -10,8 +10,19 @@ with 25 SRAM macros, memory BIST and full scan.
 
 ![Routed and filled top level (release run REL3, layout built at commit e3286db): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status: release 1.0 is commit cf82236. Both levels end in SIGNOFF PASS with the release bars there (release run REL3). The design is not signed off against all the exit checks: flat timing across both levels meets setup and hold in every mode and corner, but the top's side of the bank's pins overruns the budget that the bank was signed off with, in seven pin groups, so the own flat timing check fails.** Figures below are from release run REL3 unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db" and "REL3 at cf82236").
+**Status: release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. That layout (REL4) has been started from commit e1d5e02 and has not ended, so the head is not signed off. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236" and "Repairs after release 1.0").**
 
+- **Repairs after release 1.0.** Directed cases found five defects, each
+  mended at its cause and each with a test that fails on release 1.0's RTL:
+  an accepted BIST start that a sweep walk made the banks drop, which hung the
+  block (bench `test=bist`); a FLUSH that left a write waiting at a full set
+  OPEN (bench `test=sweep`); the core reset crossing into the AHB slave, whose
+  running flag fell between clock edges and could hold the bus (`make
+  test-core-reset`); a retire rate short of 64 entry cycles at 16 and 24
+  verify entries (`make test-retire-rate`); and `scan_en`, which no mode
+  timed. The same commits give the top one reset register for each bank and
+  read the bank's budget views in the top's repair from placement on, for the
+  flat timing budgets. `make ci` passes on the head; the layout items are open.
 - **How REL3 was built.** REL3 began as a clean checkout of commit ba41ec2 with
   an empty build folder and was resumed at each later commit up to cf82236: make
   redid only the stages whose inputs changed. Twice, after a change to a
@@ -20,11 +31,11 @@ with 25 SRAM macros, memory BIST and full scan.
   built were marked up to date with `make -t` instead of being run again; the
   reasons are written in runs/runs.rst (REL3 resumed). So REL3 is not one
   uninterrupted `make signoff` at one commit, and no such run has been made.
-- **Commits after cf82236.** They add the layout pictures' straps and fill and
-  the budget ECO stages of runs Y1 and Y2, which are off by default
-  (`wcb_top_BUDGET_ECO = 0`), so `make` at the head still builds the release
-  layouts. The bank's release run at e04b144 also ends in SIGNOFF PASS
-  ([excerpt](runs/signoff_bank_Y1.txt)).
+- **Commits after cf82236.** Besides the repairs, they add the layout
+  pictures' straps and fill and the budget ECO stages of runs Y1 and Y2, which
+  stay off (`wcb_top_BUDGET_ECO = 0`) and run at commit 840ab9d with
+  `wcb_top_BUDGET_ECO=1`. The bank's release run at e04b144, on release 1.0's
+  RTL, also ends in SIGNOFF PASS ([excerpt](runs/signoff_bank_Y1.txt)).
 - **Bank.** Release run at cf82236 (`make signoff-wcb_bank
   SIGNOFF_FLAGS=--release`): SIGNOFF PASS, setup +4.9 ps at SS, hold +4.7 ps at
   FF, static IR drop 0.82% on VDD and 0.60% on VSS, 48.2 mW, port skew 25.6 ps,
@@ -71,10 +82,16 @@ now with random values on the idle host and readback ports (runs B1 and B2,
 review D11). Gate-level simulation of both levels passes on the final
 netlists of REL3, whose RTL includes every step of the change.
 
+After release 1.0 the RTL changed again for the five failing cases of
+"Repairs after release 1.0" in runs/runs.rst, each named in its commit
+(93162e7, 995c404, f237830, 0c9c825, 79bb31e, 5b22448), and for the merged
+bank reset register that flat timing and T51's placement showed (ba98053).
+
 ## Targets and results
 
 Figures are from release run REL3 (layouts built up to commit e3286db, sign-off
-runs at e3286db and cf82236) unless the source names another run.
+runs at e3286db and cf82236, release 1.0's RTL) unless the source names another
+run. Rows from the RTL at the head say so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -84,9 +101,10 @@ runs at e3286db and cf82236) unless the source names another run.
 | Signal slew | at most 320 ps | bank 281.5 ps, top 319.8 ps, no pin over | REL3 |
 | Flat timing across both levels | met, with the team's bank budgets | setup and hold met in every pin group, mode and corner (worst +14.8 ps setup, +21.2 ps hold); the top's side overruns the 444.5 ps budget in 7 pin groups, up to 635.5 ps (**open**); with the budget ECOs (off by default) 5 groups, up to 522.7 ps, on a layout that misses the slew limit on one pin | X4, REL3; X6 at 840ab9d |
 | Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path, now inside its region | runs R10, T25 |
-| Sustained merges | at least 900 per kilocycle | 968 | bench `test=workload`, REL3 |
+| Sustained merges | at least 900 per kilocycle | 968 at release 1.0, 957 at the head | bench `test=workload` |
 | RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, REL3 |
-| Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 | bench `test=workload`, REL3 |
+| Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 at release 1.0; at the head 7.68 x 8 = 61.4 in the bench, and with random addresses 62.2 at 8, 62.5 at 16 and 62.7 at 24 entries (64.0, 69.2 and 72.2 at release 1.0) | bench `test=workload`; `make test-retire-rate` at e1d5e02 |
+| Scan enable in shift mode | timed at 10 ns, setup and hold | at the head: timed at both levels; bank tree stage +2574.9 ps setup and +88.9 ps hold at SS, +3313.0 ps and +26.2 ps at FF (global-route parasitics); release 1.0 held it by case analysis and timed nothing (**open** until REL4) | runs/runs.rst, "Repairs after release 1.0" |
 | Readback port to acknowledgment | at most 5 cycles | 5 | bench, top RTL |
 | Drain read to media data beat | at most 6 cycles | 3 to 4 | bench, top RTL |
 | BIST on all 25 macros | under 30,000 cycles, flags a forced bit | 10,243 cycles; with bits forced in bank 0's mask, bank 1's tag and bank 2's data SRAM 1, flags those three only | bench `test=bist`, `test=bist_fault` |
@@ -102,9 +120,9 @@ runs at e3286db and cf82236) unless the source names another run.
 | Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.12% on VDD, 1.23% on VSS | REL3 |
 | Power at sign-off's corner | reported | bank 48.2 mW; top 224.7 mW with the four banks | REL3 |
 | SLVT share | at most 35% | bank 1.0% (507 of 49,944 cells); top 1.8% outside the banks, 1.2% with them (2,798 of 242,657) | REL3's own checks |
-| Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,944 placed in the final layout | REL3 |
-| Cells, top (planned 17,000) | estimate | 29,254 synthesized, 42,881 placed in the final layout outside the banks | REL3 |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS with the release bars at cf82236; top: SIGNOFF PASS with the release bars at cf82236 | REL3 |
+| Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,944 placed in the final layout; 42,335 synthesized at the head | REL3; `make synth` at e1d5e02 |
+| Cells, top (planned 17,000) | estimate | 29,254 synthesized, 42,881 placed in the final layout outside the banks; 29,455 synthesized at the head | REL3; `make synth` at e1d5e02 |
+| Sign-off | SIGNOFF PASS at both levels | release 1.0: bank and top SIGNOFF PASS with the release bars at cf82236; the head: not run (**open**, REL4 under way) | REL3 |
 
 The planned cell counts do not hold. The bank holds about 8,200 flops, 4,268 of
 them in its six-line input queue, and the top about 7,200 at eight verify
@@ -125,9 +143,20 @@ readback ports) with the retire goal met, the mutants of both levels, coverage
 in CI, constraints by mode for both levels, and the own checks listed below
 with their self-tests. Both levels are built to GDS and hand-off views by the
 committed flow. The bank ends in SIGNOFF PASS with the release bars in REL3;
-so does the top (its release run at cf82236).
+so does the top (its release run at cf82236). The five repairs after release
+1.0 are in the RTL and constraints with their tests, and `make ci` runs those
+tests.
 
 Open:
+
+- **New layout and sign-off of both levels.** The repairs change the bank
+  (sweep, drain path) and the top (BIST control, reset crossing, bank reset
+  registers, drain queue) and the constraints of both levels, so release 1.0's
+  layouts, views, chain maps (`doc/chain_map_*.txt`, with 109 flops on the top's
+  `clk_fab` chain where the head has 111), pin order and pictures are not of
+  the head's RTL. REL4 rebuilds both levels from a clean checkout of e1d5e02;
+  until it has ended in SIGNOFF PASS at both levels, with `scan_en` met in
+  shift mode at SS and FF on the extracted layouts, the head is not signed off.
 
 - **Flat timing budgets.** Flat timing across both levels meets setup and hold
   in every pin group, mode and corner, but the top's side of a bank pin takes
@@ -155,11 +184,16 @@ Open:
   length, which no ECO on the routed level can rebuffer. What is left is the
   budget view in the top's repair from placement on, which rebuilds the top
   from placement, or a register stage on the merge path at the spine's
-  middle, an RTL change. Sign-off's pending file takes only rows that name
-  one of its own checks, so this item stands here and in a comment there.
+  middle, an RTL change. The third attempt is in the head's flow: the top's
+  placement, tree and route stages read budget views of the bank
+  (`wcb_top_BUDGET_VIEW = 1`), and each bank has its own reset register
+  (T51 and T52 in runs/runs.rst). Its result comes with REL4's flat timing.
+  Sign-off's pending file takes only rows that name one of its own checks, so
+  this item stands here and in a comment there.
 - **One uninterrupted release run.** REL3 was resumed across commits (see the
   status above); a `make signoff` from a clean checkout of one commit to the
-  end has not been made.
+  end has not been made. REL4 started as one, and a stop of the machine
+  ends it.
 - **Readback band fill.** The band of readback input registers and their hold
   delay cells beside the north edge fills its top row to 71 to 99% after
   placement (T48). REL3's late ECO thins the fullest tiles and its whole route
@@ -200,7 +234,13 @@ needs. It runs, in order:
   detailed placement of the bank, which stop on an unconstrained endpoint, a
   constraint that matches nothing, an illegal placement or a supply that
   fails `check_power_grid`,
-- `make check-floorplan-wcb_bank` and `signoff run --early` on the placed bank.
+- `make check-floorplan-wcb_bank` and `signoff run --early` on the placed bank,
+- `make test-core-reset`, a core reset during a core-register access with the
+  AHB slave's state register forced to every code at the edge that sees the
+  fall, and `make test-retire-rate`, the retire rate of full-line writes to
+  random addresses with `NUM_VERIFY` at 8, 16 and 24 (both Verilator benches
+  in `tests/`, which reach inside the design or set a parameter, as the
+  sign-off bench may not).
 
 Other targets: `make place-LEVEL` (through detailed placement),
 `make route-estimate-LEVEL`, `make cts-LEVEL`, `make global-route-LEVEL`,
