@@ -349,6 +349,13 @@ of ``runs/runs.rst`` at commit cf82236, release 1.0: setup and hold in every
 mode at SS, TT and FF, the port window and clock slew, the slew limit,
 routing, LVS, DRC and static IR drop. These items stay open:
 
+* The RTL and constraints after release 1.0 carry five repairs (the BIST
+  start, the flush of a waiting write, the core reset crossing into the AHB
+  slave, the drain rate at 16 and 24 verify entries and the timing of
+  ``scan_en`` in shift mode), which this document describes. Their layout and
+  sign-off at both levels have not ended, so the figures, chain maps, pin
+  order and views of release 1.0 are not yet those of this RTL.
+
 * Flat timing across both levels meets setup and hold in every pin group,
   but the block's side of the bank pins overruns the half period that the
   bank's constraints leave it, in seven pin groups (up to 635.5 ps at SS on
