@@ -311,13 +311,13 @@ For scan shift you set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
 100 MHz. ``test_mode`` holds every SRAM disabled and every clock gate open.
 After ``test_mode`` has been high, apply both resets before functional use.
 Bank k uses ``scan_in[16k+15:16k]`` and ``scan_out[16k+15:16k]``, and bits 79 to
-64 are the top's own 16 chains. Each bank has eight chains of 512 flops and
-eight of 511, and every chain holds at most 700 flops. The ASAP7 scan flop has
+64 are the top's own 16 chains. Each bank has nine chains of 553 flops and
+seven of 552, and every chain holds at most 700 flops. The ASAP7 scan flop has
 only an inverted output, so a chain with an odd number of flops returns its
-data inverted, half of the bank chains among them. The flow stitches the
+data inverted, nine of the bank chains among them. The flow stitches the
 chains by location after placement and writes the chain map of each level
 (``build/wcb_bank/scan_chains.txt``, ``build/wcb_top/scan_chains.txt``) with
-each chain's length, clock and inversion. Top chain 73 holds the 109
+each chain's length, clock and inversion. Top chain 73 holds the 111
 ``clk_fab`` flops, and the scan stage assigns it to that bit.
 
 Memory BIST runs March C- on all 25 macros in parallel in ``bist`` mode, with

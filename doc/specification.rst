@@ -782,14 +782,14 @@ Scan
 The design uses full scan. The flow swaps every flop for the ASAP7 scan flop
 after global placement and stitches the chains by location. Chains hold at most
 700 flops, stay in one level and one clock domain, and are balanced. A bank has
-16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, eight of 512 flops and
-eight of 511, the same in all four copies. The top connects bank k to its ports
+16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, nine of 553 flops and
+seven of 552, the same in all four copies. The top connects bank k to its ports
 ``scan_in[16k+15:16k]``, and its own 16 chains use bits 79 to 64. One of the top
-chains holds the 109 ``clk_fab`` flops. The reset synchronizer flops are left
+chains holds the 111 ``clk_fab`` flops. The reset synchronizer flops are left
 out, and no chain ends on the first stage of a synchronizer.
 
 The ASAP7 scan flop has only an inverted output, so a chain with an odd number
-of flops inverts the data that passes it. Half of the bank chains invert. The
+of flops inverts the data that passes it. Nine of the bank chains invert. The
 chain map of each level (``build/wcb_bank/scan_chains.txt`` and
 ``build/wcb_top/scan_chains.txt``) gives the length, clock and inversion of
 every chain. Clock gates are ICG cells behind ``wcb_clock_gate``, with their
@@ -1179,15 +1179,15 @@ Scan chains
 ================================== ====== ================================= ========
 Level                              Flops  Chains                            Longest
 ================================== ====== ================================= ========
-``wcb_bank``                       8,184  8 of 512, 8 of 511                512
-``wcb_top``, NUM_VERIFY = 8        7,077  15 ``clk_core`` of 464 or 465,    465
-                                          1 ``clk_fab`` of 109
+``wcb_bank``                       8,841  9 of 553, 7 of 552                553
+``wcb_top``, NUM_VERIFY = 8        7,120  15 ``clk_core`` of 467 or 468,    468
+                                          1 ``clk_fab`` of 111
 ================================== ====== ================================= ========
 
-The counts come from the scan stage of the placement of commit 4040cdd
-(``make place-wcb_bank``, ``make place-wcb_top``) and stand in the chain maps
-(``doc/chain_map_wcb_bank.txt``, ``doc/chain_map_wcb_top.txt``). A bank chain
-may grow by 188 flops before it passes 700. Each verify entry adds about 270
+The counts come from the scan stage of the placement of commit e1d5e02
+(``make place-wcb_bank``, ``make place-wcb_top``, run REL4), and ``make
+chain-maps`` copies the chain maps into ``doc/``. A bank chain may grow by 147
+flops before it passes 700. Each verify entry adds about 270
 top flops with its share of the FIFOs (estimate), so NUM_VERIFY above about 21
 would need more top chains.
 

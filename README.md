@@ -108,7 +108,7 @@ run. Rows from the RTL at the head say so.
 | Readback port to acknowledgment | at most 5 cycles | 5 | bench, top RTL |
 | Drain read to media data beat | at most 6 cycles | 3 to 4 | bench, top RTL |
 | BIST on all 25 macros | under 30,000 cycles, flags a forced bit | 10,243 cycles; with bits forced in bank 0's mask, bank 1's tag and bank 2's data SRAM 1, flags those three only | bench `test=bist`, `test=bist_fault` |
-| Scan chains | at most 700 flops, one level and clock each | bank 16 chains of 511 or 512, top 15 of 464 or 465 on `clk_core` and 1 of 109 on `clk_fab`; every chain shifts as mapped on the final netlists | [chain maps](doc/), REL3's own checks |
+| Scan chains | at most 700 flops, one level and clock each | bank 16 chains of 511 or 512, top 15 of 464 or 465 on `clk_core` and 1 of 109 on `clk_fab`; every chain shifts as mapped on the final netlists. At the head (REL4's scan stages): bank 552 or 553, top 467 or 468 and 111 | [chain maps](doc/), REL3's own checks; REL4 |
 | Bank starting utilization | 53% | 52.9% | `make check-floorplan-wcb_bank` |
 | Outline at RTL freeze | bank at most 26,670 um2, top at most 174,105 um2 | 26,669 um2 and 174,102 um2 | REL3 |
 | Channels between banks | at most 12 um | 10.08 um | `make floorplan-wcb_top`, run P9 |
@@ -152,9 +152,8 @@ Open:
 - **New layout and sign-off of both levels.** The repairs change the bank
   (sweep, drain path) and the top (BIST control, reset crossing, bank reset
   registers, drain queue) and the constraints of both levels, so release 1.0's
-  layouts, views, chain maps (`doc/chain_map_*.txt`, with 109 flops on the top's
-  `clk_fab` chain where the head has 111), pin order and pictures are not of
-  the head's RTL. REL4 rebuilds both levels from a clean checkout of e1d5e02;
+  layouts, views, pin order and pictures are not of the head's RTL. The chain
+  maps in `doc/` are REL4's, from the head's placement. REL4 rebuilds both levels from a clean checkout of e1d5e02;
   until it has ended in SIGNOFF PASS at both levels, with `scan_en` met in
   shift mode at SS and FF on the extracted layouts, the head is not signed off.
 
