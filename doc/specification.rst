@@ -1186,7 +1186,8 @@ Level                              Flops  Chains                            Long
 
 The counts come from the scan stage of the placement of commit e1d5e02
 (``make place-wcb_bank``, ``make place-wcb_top``, run REL4), and ``make
-chain-maps`` copies the chain maps into ``doc/``. A bank chain may grow by 147
+chain-maps`` copies the chain maps into ``doc/``. The top's own reset register,
+kept apart from the banks' after that run, adds one ``clk_core`` flop. A bank chain may grow by 147
 flops before it passes 700. Each verify entry adds about 270
 top flops with its share of the FIFOs (estimate), so NUM_VERIFY above about 21
 would need more top chains.

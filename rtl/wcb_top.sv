@@ -238,14 +238,13 @@ module wcb_top
     .rst_out_n(fab_rst_n)
   );
 
-  // register the core reset for the top
-  always_ff @(posedge clk_core) begin
+  // Register the core reset for the top and again for each bank, each register kept apart so that
+  // it can be placed beside its loads. Synthesis merged the equal registers, and the one left drove
+  // all four banks' reset pins through more than 600 ps of wire.
+  (* keep *) always_ff @(posedge clk_core) begin
     rst_n <= core_rst_n;
   end
 
-  // Register it again for each bank, kept apart so that each copy can be placed beside its bank.
-  // Synthesis merged the four equal registers, and the one left drove all four banks' reset pins
-  // through more than 600 ps of wire.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_reset
     (* keep *) always_ff @(posedge clk_core) begin
       bank_rst_n[bank] <= core_rst_n;

@@ -153,7 +153,8 @@ Open:
   (sweep, drain path) and the top (BIST control, reset crossing, bank reset
   registers, drain queue) and the constraints of both levels, so release 1.0's
   layouts, views, pin order and pictures are not of the head's RTL. The chain
-  maps in `doc/` are REL4's, from the head's placement. REL4 rebuilds both levels from a clean checkout of e1d5e02;
+  maps in `doc/` are from REL4's placement at e1d5e02; the top's gains one
+  flop with the top's own reset register at the head. REL4 rebuilds both levels from a clean checkout of e1d5e02;
   until it has ended in SIGNOFF PASS at both levels, with `scan_en` met in
   shift mode at SS and FF on the extracted layouts, the head is not signed off.
 
