@@ -98,11 +98,15 @@ port_budget output $fab_edge $ahb_delay [get_ports {ahb_hreadyout ahb_hresp ahb_
 set test_delay [dict get {func 355 bist 355 shift 4000} $sdc_mode]
 port_budget input $core_edge $test_delay [get_ports {test_mode scan_en}]
 
-# scan_en also drives the SE pins of the fabric chain, so it takes the same budget on clk_fab too.
-# Its clk_core budget reaches those flops only through the bound between the clocks, which has no
-# hold check. The func and bist modes hold scan_en at 0, and the flow, which frees it, then repairs
-# hold at those pins as well.
-port_budget input $fab_edge $test_delay [get_ports scan_en] -add_delay
+# scan_en also drives the SE pins of the fabric chain. In shift mode it takes the same budget on
+# clk_fab too, because its clk_core budget reaches those flops only through the bound between the
+# clocks, which has no hold check. The flow's stages read the func constraints, where a clk_fab
+# launch of scan_en would meet the one-period bound between the clocks at every clk_core scan flop
+# and bank pin (7,654 endpoints, down to -1,846 ps at REL4's top placement at e1d5e02), so they
+# repair neither setup nor hold of scan_en at the fabric chain.
+if {$sdc_mode eq "shift"} {
+  port_budget input $fab_edge $test_delay [get_ports scan_en] -add_delay
+}
 
 set core_chain_in {}
 set core_chain_out {}
