@@ -131,7 +131,7 @@ build/%/pdn.odb: build/%/floorplan.odb $(PNR_SCRIPTS)/pdn.tcl $(PNR_SCRIPTS)/gri
 # Global placement. The top keeps its host credit control beside the host pins.
 wcb_top_PLACE_REGIONS := $(PNR_SCRIPTS)/host_control.tcl
 build/wcb_top/global_place.odb: $(wcb_top_PLACE_REGIONS)
-build/%/global_place.odb: build/%/pdn.odb flow/sdc/%_func.sdc $(PNR_SCRIPTS)/global_place.tcl \
+build/%/global_place.odb: build/%/pdn.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(PNR_SCRIPTS)/global_place.tcl \
     $(PNR_SCRIPTS)/libraries.tcl $(PNR_SCRIPTS)/flow_constraints.tcl
 	$(call pnr_env,$*) INPUT=$< SDC=flow/sdc/$*_func.sdc OUTPUT=$@ PLACE_REGIONS=$($*_PLACE_REGIONS) \
 	  $(openroad_tcl) -log build/$*/logs/global_place.log $(PNR_SCRIPTS)/global_place.tcl
@@ -145,7 +145,7 @@ build/%/scan.odb build/%/scan_chains.txt: build/%/global_place.odb $(PNR_SCRIPTS
 	  $(openroad_python) $(PNR_SCRIPTS)/scan.py 2>&1 | tee build/$*/logs/scan.log
 
 # Port buffers, repair and detailed placement
-build/%/placed.odb: build/%/scan.odb flow/sdc/%_func.sdc $(PNR_SCRIPTS)/detail_place.tcl \
+build/%/placed.odb: build/%/scan.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(PNR_SCRIPTS)/detail_place.tcl \
     $(PNR_SCRIPTS)/libraries.tcl $(PNR_SCRIPTS)/flow_constraints.tcl
 	$(call pnr_env,$*) INPUT=$< SDC=flow/sdc/$*_func.sdc OUTPUT=$@ MAX_WIRE_LENGTH=$($*_MAX_WIRE_LENGTH) \
 	  $(openroad_tcl) -log build/$*/logs/detail_place.log $(PNR_SCRIPTS)/detail_place.tcl
