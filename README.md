@@ -85,7 +85,8 @@ netlists of REL3, whose RTL includes every step of the change.
 After release 1.0 the RTL changed again for the five failing cases of
 "Repairs after release 1.0" in runs/runs.rst, each named in its commit
 (93162e7, 995c404, f237830, 0c9c825, 79bb31e, 5b22448), and for the merged
-bank reset register that flat timing and T51's placement showed (ba98053).
+reset registers that flat timing and the placements of T51 and REL4 showed
+(ba98053, ef70485).
 
 ## Targets and results
 
