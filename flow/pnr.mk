@@ -8,6 +8,9 @@ PNR_LEVELS := wcb_bank wcb_top
 
 # Floorplan
 wcb_bank_UTILIZATION := 0.53
+# A fixed bank width in um (0.432 um steps plus 0.108) replaces the width that the utilization
+# gives. Empty sizes the bank at 53% of the netlist's area. 154.332 is release 1.0's outline.
+wcb_bank_WIDTH ?=
 BANK_HEIGHT := 172.8
 DATA_CHANNEL := 25
 MACRO_ROW_HALO := 2
@@ -80,7 +83,7 @@ wcb_top_CLOCK_RC_LAYER := M6
 pnr_env = set -o pipefail; mkdir -p build/$(1)/logs build/$(1)/reports; \
   LEVEL=$(1) FLOW_SCRIPTS=$(PNR_SCRIPTS) CORNER=$(or $(2),SS) MAX_LAYER=$($(1)_MAX_LAYER) \
   CLOCK_RC_LAYER=$($(1)_CLOCK_RC_LAYER) \
-  UTILIZATION=$($(1)_UTILIZATION) CORE_HEIGHT=$(BANK_HEIGHT)
+  UTILIZATION=$($(1)_UTILIZATION) CORE_HEIGHT=$(BANK_HEIGHT) BANK_WIDTH=$(wcb_bank_WIDTH)
 openroad_tcl = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 openroad_python = $(OPENROAD) -python -no_splash -exit -threads $(THREADS)
 

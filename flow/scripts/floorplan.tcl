@@ -44,6 +44,15 @@ if {$::env(LEVEL) eq "wcb_bank"} {
   # Round the width up to 432 nm, a multiple of the site and of the M5 pitch, and add the two
   # edge sites outside the core
   set width [expr {ceil($width / 0.432 - 1e-9) * 0.432 + 2 * $site_width}]
+
+  # Hold a given outline instead, such as the one frozen with the RTL
+  if {[info exists ::env(BANK_WIDTH)] && $::env(BANK_WIDTH) ne ""} {
+    set steps [expr {($::env(BANK_WIDTH) - 2 * $site_width) / 0.432}]
+    if {abs($steps - round($steps)) > 1e-6} {
+      error "floorplan: bank width $::env(BANK_WIDTH) is not a multiple of 0.432 um plus two sites"
+    }
+    set width [expr {round($steps) * 0.432 + 2 * $site_width}]
+  }
   set core_area [expr {($width - 2 * $site_width) * $core_height}]
   set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
   puts [format "floorplan: bank %.3f x %.3f um, %.1f%% utilization with %.0f um2 of taps" \
