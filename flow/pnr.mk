@@ -110,18 +110,23 @@ build/%/floorplan.odb: build/%/synth.v $(PNR_SCRIPTS)/libraries.tcl $(PNR_SCRIPT
 build/wcb_top/floorplan.odb: $(BANK_LEF) $(BANK_EARLY_LIB)
 
 # The top's placement stages read the bank's early view, and its tree and route stages the
-# finished bank's view. With wcb_top_BUDGET_VIEW = 1 each is the budget view made from it (below),
-# so that every repair from placement on keeps the top's side of a bank pin inside the share that
-# the bank was signed off with. The ECOs after the route read the real views.
+# finished bank's view. With wcb_top_BUDGET_VIEW = 1 the placement stages read the budget view made
+# from it (below), so that their repairs keep the top's side of a bank pin inside the share that the
+# bank was signed off with, and wcb_top_ROUTE_BUDGET_VIEW = 1 does the same for the tree and route
+# stages. The ECOs after the route read the real views. With both on, REL4's tree stage read
+# -150.9 ps from the drain outputs to the media write registers, where the budget leaves the top
+# 217 ps for 367 ps of logic and wire, so the tree and route stages read the real view.
 wcb_top_BUDGET_VIEW ?= 1
+wcb_top_ROUTE_BUDGET_VIEW ?= 0
 budget_view_on = $(filter 1,$(wcb_top_BUDGET_VIEW))
+route_budget_view_on = $(filter 1,$(wcb_top_ROUTE_BUDGET_VIEW))
 TOP_PLACE_TARGETS := $(addprefix build/wcb_top/,floorplan.odb pdn.odb global_place.odb scan.odb placed.odb \
   reports/place_func.rpt reports/route_estimate.rpt)
 $(TOP_PLACE_TARGETS): BANK_LIB = $(if $(budget_view_on),build/wcb_top/budget/early/wcb_bank_SS.lib,$(BANK_EARLY_LIB))
 $(TOP_PLACE_TARGETS): $(if $(budget_view_on),build/wcb_top/budget/early/wcb_bank_SS.lib)
 TOP_ROUTE_TARGETS := $(addprefix build/wcb_top/,cts.odb global_route.odb routed.odb)
-$(TOP_ROUTE_TARGETS): BANK_LIB = $(if $(budget_view_on),build/wcb_top/budget/wcb_bank_SS.lib,build/wcb_bank/views/wcb_bank_SS.lib)
-$(TOP_ROUTE_TARGETS): $(if $(budget_view_on),build/wcb_top/budget/wcb_bank_SS.lib)
+$(TOP_ROUTE_TARGETS): BANK_LIB = $(if $(route_budget_view_on),build/wcb_top/budget/wcb_bank_SS.lib,build/wcb_bank/views/wcb_bank_SS.lib)
+$(TOP_ROUTE_TARGETS): $(if $(route_budget_view_on),build/wcb_top/budget/wcb_bank_SS.lib)
 
 # Taps, power grid and pins
 build/%/pdn.odb: build/%/floorplan.odb $(PNR_SCRIPTS)/pdn.tcl $(PNR_SCRIPTS)/grid_%.tcl \

@@ -31,6 +31,14 @@ set_false_path -from [get_ports test_mode]
 set_multicycle_path -setup 6 -from [get_ports scan_en]
 set_multicycle_path -hold 5 -from [get_ports scan_en]
 
+# Give scan_en the same six periods at the fabric chain's SE pins. There the one-period bound between
+# the clocks overrode the multicycle: REL4's top tree stage read -431.8 ps on those pins, and its
+# setup repair strung over 60 buffers onto the scan_en net toward the banks.
+if {$::env(LEVEL) eq "wcb_top"} {
+  set core_period [get_property [get_clocks clk_core] period]
+  set_max_delay [expr {6 * $core_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_fab]
+}
+
 # Wire parasitics and layers
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
