@@ -1,20 +1,20 @@
 name,figure,value
-wcb_bank,bench_cycles,28721
-wcb_bank,bench_merges_per_kcycle,968
-wcb_bank,bench_retire_cycles_per_line,7.92
+wcb_bank,bench_cycles,28443
+wcb_bank,bench_merges_per_kcycle,957
+wcb_bank,bench_retire_cycles_per_line,7.68
 wcb_bank,bench_verify_entries,8
-wcb_bank,cell_area_um2,7252.54
-wcb_bank,core_area_um2,26566.6
-wcb_bank,die_area_um2,26668.6
+wcb_bank,cell_area_um2,7721.93
+wcb_bank,core_area_um2,27310.8
+wcb_bank,die_area_um2,27415.1
 wcb_bank,excepted_endpoints,0
-wcb_bank,exceptions,8
-wcb_bank,hold_slack_ns,0.004403
+wcb_bank,exceptions,7
+wcb_bank,hold_slack_ns,0.00316
 wcb_bank,period_ns,0.8889
-wcb_bank,power_mw,47.7172
-wcb_bank,setup_slack_ns,0.010286
-wcb_bank,synth_cells,39752
-wcb_bank,timed_endpoints,53875
-wcb_bank,wire_length_um,398997
+wcb_bank,power_mw,48.4633
+wcb_bank,setup_slack_ns,0.011951
+wcb_bank,synth_cells,42329
+wcb_bank,timed_endpoints,66661
+wcb_bank,wire_length_um,413982
 wcb_top,bench_cycles,28758
 wcb_top,bench_merges_per_kcycle,968
 wcb_top,bench_retire_cycles_per_line,7.92
