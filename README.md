@@ -10,7 +10,7 @@ with 25 SRAM macros, memory BIST and full scan.
 
 ![Routed and filled top level (release run REL3, layout built at commit e3286db): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status: release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. That layout (REL4) was started from commit e1d5e02 and moved to 9687295 for the top's placement; at the end of the session the bank had been routed with no violation and was in its timing ECO, and the top was placed at -68.1 ps, so the head is not signed off. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236" and "Repairs after release 1.0").**
+**Status: release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. That layout (REL4) was started from commit e1d5e02 and moved to 9687295 for the top's placement and to fc7d21e for the top's tree stage. REL4's bank passes every group of two whole sign-off runs but the outline goal, which the head's netlist outgrows at the 53% starting utilization (a pending row, below); the top has no finished layout yet, so the head is not signed off. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236" and "Repairs after release 1.0").**
 
 - **Repairs after release 1.0.** Directed cases found five defects, each
   mended at its cause and each with a test that fails on release 1.0's RTL:
@@ -23,6 +23,21 @@ with 25 SRAM macros, memory BIST and full scan.
   timed. The same commits give the top one reset register for each bank and
   read the bank's budget views in the top's repair from placement on, for the
   flat timing budgets. `make ci` passes on the head; the layout items are open.
+- **REL4 at the head.** The bank's whole runs at e42f057, one with `--record`
+  and one with `--release`, pass 26 and 27 groups: setup +12.0 ps at SS and
+  hold +3.2 ps at FF in every mode, `scan_en` timed in shift mode (+2,284.1 ps
+  setup at SS), electrical, LVS, DRC, IR drop 0.70%, gatesim, 48.5 mW. Both
+  fail on goals alone: the outline is 27,415 um2 against 26,670. That limit
+  is the 53% starting utilization of release 1.0's netlist, and the repairs
+  grew the bank's cells from 6,098 to 6,503 um2, so 53% now gives a bank
+  158.652 um wide and a top of 177,694 um2 against 174,105. Both goals are
+  pending rows. Holding release 1.0's outline instead would start the bank at
+  54.4% (`make wcb_bank_WIDTH=154.332`; run T53's tree stage read +5.5 ps setup
+  and +0.4 ps hold). The top's tree stage read -431.8 ps on `scan_en` under the
+  bound between the clocks and -150.9 ps on the drain outputs under the budget
+  view; fc7d21e mends the first and lets the tree and route read the real
+  view, and the tree then read -93.6 ps, all in the seal collector (runs/runs.rst,
+  "REL4 resumed").
 - **How REL3 was built.** REL3 began as a clean checkout of commit ba41ec2 with
   an empty build folder and was resumed at each later commit up to cf82236: make
   redid only the stages whose inputs changed. Twice, after a change to a
@@ -51,7 +66,7 @@ with 25 SRAM macros, memory BIST and full scan.
 - **Own checks on the final layouts.** X propagation, the scan shift through every chain of both levels (16 in the bank, 80 in the top's netlist with the banks), setup slack at the SRAM pins, the SLVT share and the chain and BIST maps pass on REL3's final layouts; each self-test fails on its broken input as it must. The project's clock slew check has no limit of its own to measure (the sign-off command's clocks group judges clock slew).
 
 Open items that the sign-off command judges stand in [signoff/pending](signoff/pending)
-(none now; its comment names the flat timing item). Open items of the exit checks that the command does not judge are listed
+(the two outline goals; its comment names the flat timing item). Open items of the exit checks that the command does not judge are listed
 under "What is closed and what is open".
 
 Layout pictures in runs/ are drawn from REL3's layouts (`make pin-order
@@ -96,7 +111,7 @@ run. Rows from the RTL at the head say so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode | REL3 |
+| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode. At the head: bank +12.0 ps setup at SS, +3.2 ps hold at FF; top not finished (tree stage -93.6 ps) | REL3; REL4 at e42f057 and fc7d21e |
 | Port registers | within 44.4 ps of the mean | bank 25.6 ps at SS; top 37.9 ps at SS, 30.5 ps at FF, 0 of 1,927 over | REL3 |
 | Clock slew | at most 60 ps | bank 47.9 ps, top 38.4 ps | REL3 |
 | Signal slew | at most 320 ps | bank 281.5 ps, top 319.8 ps, no pin over | REL3 |
@@ -105,25 +120,25 @@ run. Rows from the RTL at the head say so.
 | Sustained merges | at least 900 per kilocycle | 968 at release 1.0, 957 at the head | bench `test=workload` |
 | RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, REL3 |
 | Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 at release 1.0; at the head 7.68 x 8 = 61.4 in the bench, and with random addresses 62.2 at 8, 62.5 at 16 and 62.7 at 24 entries (64.0, 69.2 and 72.2 at release 1.0) | bench `test=workload`; `make test-retire-rate` at e1d5e02 |
-| Scan enable in shift mode | timed at 10 ns, setup and hold | at the head: timed at both levels; bank tree stage +2574.9 ps setup and +88.9 ps hold at SS, +3313.0 ps and +26.2 ps at FF (global-route parasitics); release 1.0 held it by case analysis and timed nothing (**open** until REL4) | runs/runs.rst, "Repairs after release 1.0" |
+| Scan enable in shift mode | timed at 10 ns, setup and hold | at the head: bank sign-off +2,284.1 ps setup at SS, +3.2 ps hold at FF, on the extracted layout; top not finished (**open**); release 1.0 held it by case analysis and timed nothing | REL4 at e42f057 |
 | Readback port to acknowledgment | at most 5 cycles | 5 | bench, top RTL |
 | Drain read to media data beat | at most 6 cycles | 3 to 4 | bench, top RTL |
 | BIST on all 25 macros | under 30,000 cycles, flags a forced bit | 10,243 cycles; with bits forced in bank 0's mask, bank 1's tag and bank 2's data SRAM 1, flags those three only | bench `test=bist`, `test=bist_fault` |
 | Scan chains | at most 700 flops, one level and clock each | bank 16 chains of 511 or 512, top 15 of 464 or 465 on `clk_core` and 1 of 109 on `clk_fab`; every chain shifts as mapped on the final netlists. At the head (REL4's scan stages): bank 552 or 553, top 467 or 468 and 111 | [chain maps](doc/), REL3's own checks; REL4 |
-| Bank starting utilization | 53% | 52.9% | `make check-floorplan-wcb_bank` |
-| Outline at RTL freeze | bank at most 26,670 um2, top at most 174,105 um2 | 26,669 um2 and 174,102 um2 | REL3 |
+| Bank starting utilization | 53% | 52.9%, at the head too | `make check-floorplan-wcb_bank`; REL4 |
+| Outline at RTL freeze | bank at most 26,670 um2, top at most 174,105 um2 | 26,669 um2 and 174,102 um2; at the head 27,415 um2 and 177,694 um2 at 53% starting utilization (**open**, pending rows) | REL3; REL4 |
 | Channels between banks | at most 12 um | 10.08 um | `make floorplan-wcb_top`, run P9 |
 | Keep-out 30 x 30 um, 5 um halo, M1 to M7 | clear | clear at placement | `make check-floorplan-wcb_top` |
 | Routing layers | bank M1 to M6, top M1 to M7 | no net above them | REL3 |
 | Detailed route violations | none | 0 at both levels | REL3 |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | REL3 |
 | GDS and hand-off views | both levels | GDS of both filled levels (the top's with the bank merged); SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists and both abstracts, each read back in its stage; the pin order of both levels in `doc/` | REL3 |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.12% on VDD, 1.23% on VSS | REL3 |
-| Power at sign-off's corner | reported | bank 48.2 mW; top 224.7 mW with the four banks | REL3 |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.12% on VDD, 1.23% on VSS; bank at the head 0.70% | REL3; REL4 |
+| Power at sign-off's corner | reported | bank 48.2 mW; top 224.7 mW with the four banks; bank at the head 48.5 mW | REL3; REL4 |
 | SLVT share | at most 35% | bank 1.0% (507 of 49,944 cells); top 1.8% outside the banks, 1.2% with them (2,798 of 242,657) | REL3's own checks |
-| Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,944 placed in the final layout; 42,335 synthesized at the head | REL3; `make synth` at e1d5e02 |
+| Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,944 placed in the final layout; 42,329 synthesized and 52,852 placed at the head | REL3; REL4 |
 | Cells, top (planned 17,000) | estimate | 29,254 synthesized, 42,881 placed in the final layout outside the banks; 29,455 synthesized at the head | REL3; `make synth` at e1d5e02 |
-| Sign-off | SIGNOFF PASS at both levels | release 1.0: bank and top SIGNOFF PASS with the release bars at cf82236; the head: not run (**open**, REL4 under way) | REL3 |
+| Sign-off | SIGNOFF PASS at both levels | release 1.0: bank and top SIGNOFF PASS with the release bars at cf82236; the head: the bank passes every group but goals (outline), the top has no finished layout (**open**) | REL3; REL4 |
 
 The planned cell counts do not hold. The bank holds about 8,200 flops, 4,268 of
 them in its six-line input queue, and the top about 7,200 at eight verify
