@@ -1554,16 +1554,20 @@ module wcb_tb;
   endtask
 
   // Seal the four ways of one set with full lines whose readbacks the media keeps back, leave a partial
-  // write to a fifth address waiting in that set, flush, and return the readbacks once the walk has
-  // passed the set. The one flush must still seal the waiting write, which was transferred before it.
-  task automatic flush_with_waiting_write(input int bank, input int set, input int delay, output bit passed);
+  // write to a fifth address waiting in that set with up to five more writes of the bank queued behind
+  // it, flush, and return the readbacks once the walk has passed the set. The one flush must still seal
+  // all of these writes, since each was transferred before it. The walk waits for as many merges as the
+  // bank held writes at the command, so each count from one to six gives a different hold.
+  task automatic flush_with_waiting_write(input int bank, input int set, input int behind, input int delay,
+                                          output bit passed);
     logic [ADDR_BITS-1:0] lines [5];
+    logic [ADDR_BITS-1:0] queued [$];
     logic [31:0]          status;
     longint               start;
     bit                   empty;
     bit                   fresh;
-    note($sformatf("sweep: bank %0d set %0d full with sealed lines, a fifth write waiting, flush, readbacks %0d cycles later",
-                   bank, set, delay));
+    note($sformatf("sweep: bank %0d set %0d full with sealed lines, a fifth write waiting with %0d behind it, flush, readbacks %0d cycles later",
+                   bank, set, behind, delay));
     passed = 1'b0;
 
     // draw five different tags
@@ -1586,6 +1590,12 @@ module wcb_tb;
 
     // a partial line that waits for a release in the full set
     send(lines[4], byte_run(random_below(56), 8));
+
+    // queue partial lines of other sets behind it
+    for (int line = 1; line <= behind; line++) begin
+      queued.push_back(address_at(bank, (set + 8 * line) % NUM_SETS, random_tag()));
+      send(queued[line - 1], byte_run(random_below(56), 8));
+    end
     wait_host_idle(500);
     wait_cycles(20);
     flush();
@@ -1608,6 +1618,9 @@ module wcb_tb;
       return;
     end
     expect_versions(lines[4], 1, 1);
+    foreach (queued[index]) begin
+      expect_versions(queued[index], 1, 1);
+    end
     passed = 1'b1;
   endtask
 
@@ -1699,10 +1712,10 @@ module wcb_tb;
     wait_host_idle(4000);
     drain_all(12000);
 
-    // a write waiting at a full set as the flush arrives, until the first failure
+    // a write waiting at a full set as the flush arrives, with 0 to 5 writes behind it, until the first failure
     passed = 1'b1;
     for (int round = 0; round < 6 && passed; round++) begin
-      flush_with_waiting_write(round % NUM_BANKS, round % 3, 40 + 16 * round, passed);
+      flush_with_waiting_write(round % NUM_BANKS, round % 3, round, 40 + 16 * round, passed);
     end
 
     final_check();
