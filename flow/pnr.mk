@@ -136,12 +136,13 @@ build/%/pdn.odb: build/%/floorplan.odb $(PNR_SCRIPTS)/pdn.tcl $(PNR_SCRIPTS)/gri
 	$(call pnr_env,$*) INPUT=build/$*/grid.odb OUTPUT=$@ \
 	  $(openroad_python) $(PNR_SCRIPTS)/pins.py 2>&1 | tee build/$*/logs/pins.log
 
-# Global placement. The top keeps its host credit control beside the host pins.
-wcb_top_PLACE_REGIONS := $(PNR_SCRIPTS)/host_control.tcl
+# Global placement. The top keeps its host credit control beside the host pins and its seal
+# collector beside the drain queue SRAM.
+wcb_top_PLACE_REGIONS := $(PNR_SCRIPTS)/host_control.tcl $(PNR_SCRIPTS)/seal_collect.tcl
 build/wcb_top/global_place.odb: $(wcb_top_PLACE_REGIONS)
 build/%/global_place.odb: build/%/pdn.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(PNR_SCRIPTS)/global_place.tcl \
     $(PNR_SCRIPTS)/libraries.tcl $(PNR_SCRIPTS)/flow_constraints.tcl
-	$(call pnr_env,$*) INPUT=$< SDC=flow/sdc/$*_func.sdc OUTPUT=$@ PLACE_REGIONS=$($*_PLACE_REGIONS) \
+	$(call pnr_env,$*) INPUT=$< SDC=flow/sdc/$*_func.sdc OUTPUT=$@ PLACE_REGIONS="$($*_PLACE_REGIONS)" \
 	  $(openroad_tcl) -log build/$*/logs/global_place.log $(PNR_SCRIPTS)/global_place.tcl
 	@! grep -E "^\[WARNING STA-[0-9]+\] .* not found" build/$*/logs/global_place.log \
 	  || { echo "global place: a constraint of flow/sdc/$*_func.sdc matches nothing"; rm -f $@; exit 1; }

@@ -10,8 +10,8 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 
 # Cells that a level keeps in placement regions, moved into them after the spreading. The global
 # placer diverged with the top's small region in place (GPL-0305).
-if {$::env(PLACE_REGIONS) ne ""} {
-  source $::env(PLACE_REGIONS)
+foreach region_script $::env(PLACE_REGIONS) {
+  source $region_script
 }
 
 write_db $::env(OUTPUT)
