@@ -10,7 +10,7 @@ with 25 SRAM macros, memory BIST and full scan.
 
 ![Routed and filled top level (release run REL3, layout built at commit e3286db): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status: release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. That layout (REL4) was started from commit e1d5e02 and moved to 9687295 for the top's placement and to fc7d21e for the top's tree stage. REL4's bank passes every group of two whole sign-off runs but the outline goal, which the head's netlist outgrows at the 53% starting utilization (a pending row, below); the top has no finished layout yet, so the head is not signed off. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236" and "Repairs after release 1.0").**
+**Status: release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. REL4 (started at e1d5e02) passed every group of the bank's sign-off but the outline goal, which the head's netlist outgrows at the 53% starting utilization (a pending row, below), and was lost with the build cache before the top's layout ended. REL5, a clean checkout of 7cca4fa moved to 64cee33 for the top's placement, repeats REL4's bank stage for stage and has placed the top; the top has no finished layout yet, so the head is not signed off. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL4 resumed" and "REL5").**
 
 - **Repairs after release 1.0.** Directed cases found five defects, each
   mended at its cause and each with a test that fails on release 1.0's RTL:
@@ -33,11 +33,13 @@ with 25 SRAM macros, memory BIST and full scan.
   158.652 um wide and a top of 177,694 um2 against 174,105. Both goals are
   pending rows. Holding release 1.0's outline instead would start the bank at
   54.4% (`make wcb_bank_WIDTH=154.332`; run T53's tree stage read +5.5 ps setup
-  and +0.4 ps hold). The top's tree stage read -431.8 ps on `scan_en` under the
-  bound between the clocks and -150.9 ps on the drain outputs under the budget
-  view; fc7d21e mends the first and lets the tree and route read the real
-  view, and the tree then read -93.6 ps, all in the seal collector (runs/runs.rst,
-  "REL4 resumed").
+  and +0.4 ps hold). The top's tree stage in REL4 read -431.8 ps on `scan_en`
+  under the bound between the clocks and -150.9 ps on the drain outputs under
+  the budget view, which fc7d21e mends, and then -93.6 ps, all in the seal
+  collector. With the collector in a region under the drain queue SRAM
+  (64cee33), REL5's top placement reads +131.2 ps there (REL4: -68.1 ps), and
+  -54.7 ps for the level on two port paths at ideal clocks (runs/runs.rst,
+  "REL4 resumed" and "REL5").
 - **How REL3 was built.** REL3 began as a clean checkout of commit ba41ec2 with
   an empty build folder and was resumed at each later commit up to cf82236: make
   redid only the stages whose inputs changed. Twice, after a change to a
@@ -111,12 +113,12 @@ run. Rows from the RTL at the head say so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode. At the head: bank +12.0 ps setup at SS, +3.2 ps hold at FF; top not finished (tree stage -93.6 ps) | REL3; REL4 at e42f057 and fc7d21e |
+| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode. At the head: bank +12.0 ps setup at SS, +3.2 ps hold at FF; top not finished (REL5 placed at -54.7 ps, ideal clocks) | REL3; REL4 at e42f057; REL5 at 64cee33 |
 | Port registers | within 44.4 ps of the mean | bank 25.6 ps at SS; top 37.9 ps at SS, 30.5 ps at FF, 0 of 1,927 over | REL3 |
 | Clock slew | at most 60 ps | bank 47.9 ps, top 38.4 ps | REL3 |
 | Signal slew | at most 320 ps | bank 281.5 ps, top 319.8 ps, no pin over | REL3 |
 | Flat timing across both levels | met, with the team's bank budgets | setup and hold met in every pin group, mode and corner (worst +14.8 ps setup, +21.2 ps hold); the top's side overruns the 444.5 ps budget in 7 pin groups, up to 635.5 ps (**open**); with the budget ECOs (off by default) 5 groups, up to 522.7 ps, on a layout that misses the slew limit on one pin | X4, REL3; X6 at 840ab9d |
-| Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path, now inside its region; at the head the top reads -68.1 ps in the seal collector (**open**) | runs R10, T25; REL4 at 9687295 |
+| Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path, now inside its region; at the head the top reads -54.7 ps on the `media_wr_ready` port path and +131.2 ps in the seal collector (**open**) | runs R10, T25; REL5 at 64cee33 |
 | Sustained merges | at least 900 per kilocycle | 968 at release 1.0, 957 at the head | bench `test=workload` |
 | RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, REL3 |
 | Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 at release 1.0; at the head 7.68 x 8 = 61.4 in the bench, and with random addresses 62.2 at 8, 62.5 at 16 and 62.7 at 24 entries (64.0, 69.2 and 72.2 at release 1.0) | bench `test=workload`; `make test-retire-rate` at e1d5e02 |
@@ -170,7 +172,7 @@ Open:
   registers, drain queue) and the constraints of both levels, so release 1.0's
   layouts, views, pin order and pictures are not of the head's RTL. The chain
   maps in `doc/` are from REL4's placement at e1d5e02; the top's gains one
-  flop with the top's own reset register at the head. REL4 rebuilds both levels (runs/runs.rst, "REL4");
+  flop with the top's own reset register at the head. REL5 rebuilds both levels (runs/runs.rst, "REL5");
   until it has ended in SIGNOFF PASS at both levels, with `scan_en` met in
   shift mode at SS and FF on the extracted layouts, the head is not signed off.
 
@@ -200,16 +202,23 @@ Open:
   length, which no ECO on the routed level can rebuffer. What is left is the
   budget view in the top's repair from placement on, which rebuilds the top
   from placement, or a register stage on the merge path at the spine's
-  middle, an RTL change. The third attempt is in the head's flow: the top's
-  placement, tree and route stages read budget views of the bank
-  (`wcb_top_BUDGET_VIEW = 1`), and each bank has its own reset register
-  (T51 and T52 in runs/runs.rst). Its result comes with REL4's flat timing.
+  middle, an RTL change. The third attempt, budget views of the bank in
+  the top's placement, tree and route stages with a reset register for each
+  bank (T51, T52 and REL4 in runs/runs.rst), missed at REL4's tree stage: the
+  budget view puts `drn_valid` 792.9 ps after the bank's clock pin, and the
+  top has 367 ps of logic and wire after it (-150.9 ps). Since fc7d21e only
+  placement reads the budget view (`wcb_top_BUDGET_VIEW = 1`) and the tree and
+  route read the real one. Three attempts have missed the budget split, so it
+  stays open with its best figure, X6's five groups over by up to 78.2 ps. What
+  limits it is the wire across the spine on the merge and drain paths, which
+  only a register stage in the spine would shorten. REL5's flat timing will
+  measure the head.
   Sign-off's pending file takes only rows that name one of its own checks, so
   this item stands here and in a comment there.
 - **One uninterrupted release run.** REL3 was resumed across commits (see the
   status above); a `make signoff` from a clean checkout of one commit to the
-  end has not been made. REL4 started as one, and a stop of the machine
-  ends it.
+  end has not been made. REL4 and REL5 started as one; REL5 was moved to
+  64cee33 for the top's placement, and a stop of the machine ends a run.
 - **Readback band fill.** The band of readback input registers and their hold
   delay cells beside the north edge fills its top row to 71 to 99% after
   placement (T48). REL3's late ECO thins the fullest tiles and its whole route
