@@ -229,20 +229,23 @@ Open:
   their one reader. Their keep can go in the next RTL change.
 - Every timing figure rests on typical-only SRAM views, derated by 10%.
 
-Commit 78b3278 answers five of the surviving mutants with stronger bench runs
-(`bist_fault` now forces a bit in three macros of three banks, and `core_reset`,
-`same_line`, `conflict` and the sweep walk of `drain_all` check more). With it,
-`signoff run --only bench,coverage,mutants` catches 28 of 30 mutants and 19 of
-20 in control logic at the top (was 26 and 19), and 29 of 30 and 18 of 20 in the
-bank (was 27 and 17). The six that survive change no port that the bench can
-reach, as far as the RTL has been worked through by hand (none has a proof):
+At the head (`make check` at 7cca4fa), `signoff run --only bench,coverage,mutants`
+catches 28 of 30 mutants and 19 of 20 in control logic at the top, and 29 of 30
+and 16 of 20 in the bank. Commit 78b3278 answered five earlier survivors with
+stronger bench runs, and 4ccc29f one more (the sweep walk's owed-merge count,
+killed by a flush with one to six merges owed). The eight that survive change
+no port that the bench can reach, as far as the RTL has been worked through by
+hand and, for the bank's `idle`, by directed simulation of the mutant (none has
+a proof):
 
 | Level | Mutant | Why no port shows it |
 |---|---|---|
 | top | drain queue `empty` stuck at 1 | read only through `buffer_idle`, which also needs every bank's flush-empty flag, and a bank holds a live way for every entry in the queue |
 | top | hold-path bit 46 of the readback CRC's stage register | the stage register holds a value only in cycles where `crc_valid` is low, and the one flop that reads it then is read only with `release_valid`, also low |
 | top | bank 3's write-back FIFO `fifo_empty` stuck at 1 | read only through the bank's `idle`, and the bank counts the way of every FIFO entry as live until the entry has left |
-| bank | clock inverted on input-queue entry 0's gate | the entry loads the same data half a cycle early, and nothing selects it on the following edge |
+| bank | bit 1 of the line SRAMs' address inverted | line writes and line reads share that address, so every line moves to another row and comes back from it, and BIST's addresses join after it |
+| bank | control's `idle` stuck at 1 | the bank's flush-empty flag rises 3 cycles early, after a release whose way is already free or at the end of a walk, and STATUS shows EMPTY about 3 cycles sooner; no port rule fixes the cycles from an acknowledgment or from FLUSH_BUSY's fall to EMPTY, and no write is unacknowledged and no line live while EMPTY is set. The flag's own rule (Interface, Bank protocols) is inside the top, where the bench may not look |
+| bank | sweep's `starve` count reset to 8 instead of 0 | the count is cleared again on the first edge after reset, since no walk is pending then |
 | bank | arbiter's `release_written` stuck at 1 | a waiting merge retries without a release and waits again, which only takes slots; the specification sets no cycle count for a sweep that would show it |
 | bank | BIST LFSR update condition inverted | the background stays at its seed, and both write and compare data come from it, so fault-free macros pass and a stuck bit is found with any background |
 
