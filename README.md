@@ -71,9 +71,11 @@ Open items that the sign-off command judges stand in [signoff/pending](signoff/p
 (the two outline goals; its comment names the flat timing item). Open items of the exit checks that the command does not judge are listed
 under "What is closed and what is open".
 
-Layout pictures in runs/ are drawn from REL3's layouts (`make pin-order
+The top's final picture in runs/ is drawn from REL3's layout (`make pin-order
 layout-pictures` in REL3's checkout; the top's final layout at e3286db differs
-from 0bdc90b's by two cell swaps, and the redrawn pictures are the same). Bench
+from 0bdc90b's by two cell swaps, and the redrawn pictures are the same). The
+bank's pictures and the top's placement and congestion pictures are drawn from
+REL5 (the bank at 7cca4fa, the top placed at 64cee33). Bench
 and coverage figures come from the sign-off runs of REL3, and `make ci` runs
 bench, coverage and mutants on every commit.
 
