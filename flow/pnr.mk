@@ -29,10 +29,9 @@ KEEPOUT_HALO := 5
 # Pins
 CONTROL_BAND := 20
 
-# Detailed route starts only within this setup slack on the global guides, 5% of the period. The
-# top's first full pass is routed with its tree's setup miss of about 420 ps, which stands open.
+# Detailed route starts only within this setup slack on the global guides, 5% of the period
 wcb_bank_ROUTE_SETUP_FLOOR := -45
-wcb_top_ROUTE_SETUP_FLOOR := -500
+wcb_top_ROUTE_SETUP_FLOOR := -45
 
 # The bank's detailed route stops after 30 iterations and leaves the rest to the ECO stage. Its
 # first whole route reached 21 violations in 17 iterations and 10 in 35, then spent over an hour in

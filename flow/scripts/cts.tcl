@@ -147,6 +147,56 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
 
+# Take the other loads off delay cells that a scan input needs. Hold repair puts its delay cell at
+# the driver, so a scan hop that shares a register's output with logic delays the logic too: at
+# REL5's tree stage an HB4 cell of 141 ps for u_verify_table's scan input sat on the path from
+# u_drain_queue.head_entry[8] to twelve request FIFO clock gates (setup -79.9 ps). Each load of
+# such a cell's output other than a scan input moves to the cell's input, and the hold mend below
+# puts delay cells at the endpoints that then miss hold, as a load pin's own branch. On REL5's tree
+# database that took the worst setup from -79.9 ps to -44.7 ps with 42 small delay cells.
+estimate_parasitics -placement
+if {$::env(LEVEL) eq "wcb_top"} {
+  set moved {}
+  foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {![string match HB* [get_property $cell ref_name]]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm Y] getNet]
+      set scan_loads 0
+      set other_loads {}
+      foreach iterm [$output_net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          incr scan_loads
+        } else {
+          lappend other_loads $iterm
+        }
+      }
+      if {$scan_loads == 0} {
+        continue
+      }
+      foreach iterm $other_loads {
+        $iterm disconnect
+        $iterm connect $input_net
+        lappend moved $iterm
+      }
+    }
+  }
+  puts "hold bypass: [llength $moved] loads moved off scan delay cells"
+  estimate_parasitics -placement
+}
+
 # Mend the endpoints that the repair left
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 mend_hold 5
