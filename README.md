@@ -10,7 +10,7 @@ with 25 SRAM macros, memory BIST and full scan.
 
 ![Routed and filled top level (release run REL3, layout built at commit e3286db): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status: release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. REL4 (started at e1d5e02) passed every group of the bank's sign-off but the outline goal, which the head's netlist outgrows at the 53% starting utilization (a pending row, below), and was lost with the build cache before the top's layout ended. REL5, a clean checkout of 7cca4fa moved to 64cee33 for the top's placement, repeats REL4's bank stage for stage and has placed the top; the top has no finished layout yet, so the head is not signed off. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL4 resumed" and "REL5").**
+**Status: release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. REL4 (started at e1d5e02) passed every group of the bank's sign-off but the outline goal, which the head's netlist outgrows at the 53% starting utilization (a pending row, below), and was lost with the build cache before the top's layout ended. REL5, a clean checkout of 7cca4fa moved to 64cee33 for the top's placement, repeats REL4's bank stage for stage and has placed the top. The top's tree stage reads -43.5 ps with the delay cells of scan hops taken off logic paths (T54, 9c795f6), and its global route -53.4 ps on the guides, under the -45 ps floor for detailed route, so the top has no finished layout yet and the head is not signed off. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL4 resumed" and "REL5").**
 
 - **Repairs after release 1.0.** Directed cases found five defects, each
   mended at its cause and each with a test that fails on release 1.0's RTL:
@@ -38,8 +38,13 @@ with 25 SRAM macros, memory BIST and full scan.
   the budget view, which fc7d21e mends, and then -93.6 ps, all in the seal
   collector. With the collector in a region under the drain queue SRAM
   (64cee33), REL5's top placement reads +131.2 ps there (REL4: -68.1 ps), and
-  -54.7 ps for the level on two port paths at ideal clocks (runs/runs.rst,
-  "REL4 resumed" and "REL5").
+  -54.7 ps for the level on two port paths at ideal clocks. T54's tree stage
+  then read -43.5 ps, but its global route -48.3 ps (-53.4 ps on the guides):
+  the tree, balanced on an M6 wire estimate, spreads once its nets are routed
+  on M4 to M7 (mean latency 539.0 to 595.4 ps, 73 port registers out of the
+  window), and the `media_wr_ready` and readback input paths lose about
+  114 ps to registers clocked ahead of the mean (runs/runs.rst, "REL4
+  resumed" and "REL5").
 - **How REL3 was built.** REL3 began as a clean checkout of commit ba41ec2 with
   an empty build folder and was resumed at each later commit up to cf82236: make
   redid only the stages whose inputs changed. Twice, after a change to a
@@ -115,7 +120,7 @@ run. Rows from the RTL at the head say so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode. At the head: bank +12.0 ps setup at SS, +3.2 ps hold at FF; top not finished (REL5 placed at -54.7 ps, ideal clocks) | REL3; REL4 at e42f057; REL5 at 64cee33 |
+| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode. At the head: bank +12.0 ps setup at SS, +3.2 ps hold at FF; top not finished (tree stage -43.5 ps, global route -48.3 ps) | REL3; REL4 at e42f057; T54 at 9c795f6 |
 | Port registers | within 44.4 ps of the mean | bank 25.6 ps at SS; top 37.9 ps at SS, 30.5 ps at FF, 0 of 1,927 over | REL3 |
 | Clock slew | at most 60 ps | bank 47.9 ps, top 38.4 ps | REL3 |
 | Signal slew | at most 320 ps | bank 281.5 ps, top 319.8 ps, no pin over | REL3 |
@@ -172,11 +177,15 @@ Open:
 - **New layout and sign-off of both levels.** The repairs change the bank
   (sweep, drain path) and the top (BIST control, reset crossing, bank reset
   registers, drain queue) and the constraints of both levels, so release 1.0's
-  layouts, views, pin order and pictures are not of the head's RTL. The chain
-  maps in `doc/` are from REL4's placement at e1d5e02; the top's gains one
-  flop with the top's own reset register at the head. REL5 rebuilds both levels (runs/runs.rst, "REL5");
-  until it has ended in SIGNOFF PASS at both levels, with `scan_en` met in
-  shift mode at SS and FF on the extracted layouts, the head is not signed off.
+  layouts, views, the top's pin order and picture are not of the head's RTL.
+  The chain maps in `doc/` are from REL4's placement at e1d5e02; the top's
+  gains one flop with the top's own reset register at the head. REL5 rebuilds
+  both levels (runs/runs.rst, "REL5"). Its bank ends with every group but the
+  outline goal passing; its top stops ahead of detailed route, because the
+  clock tree, balanced on an M6 wire estimate, spreads once routed, and the
+  media write and readback port paths then miss by up to 53.4 ps (T54). Until
+  both levels end in SIGNOFF PASS, with `scan_en` met in shift mode at SS and
+  FF on the extracted layouts, the head is not signed off.
 
 - **Flat timing budgets.** Flat timing across both levels meets setup and hold
   in every pin group, mode and corner, but the top's side of a bank pin takes
