@@ -43,8 +43,11 @@ with 25 SRAM macros, memory BIST and full scan.
   the tree, balanced on an M6 wire estimate, spreads once its nets are routed
   on M4 to M7 (mean latency 539.0 to 595.4 ps, 73 port registers out of the
   window), and the `media_wr_ready` and readback input paths lose about
-  114 ps to registers clocked ahead of the mean (runs/runs.rst, "REL4
-  resumed" and "REL5").
+  114 ps to registers clocked ahead of the mean. T55, the same placement with
+  the tree estimated on M5, read -32.9 ps at the tree stage and -37.4 ps at
+  global route (-47.9 ps on the guides). An earlier run (T21) found the routed
+  clock nearer the M6 estimate, so the setting waits for both trials'
+  extracted figures (runs/runs.rst, "REL4 resumed" and "REL5").
 - **How REL3 was built.** REL3 began as a clean checkout of commit ba41ec2 with
   an empty build folder and was resumed at each later commit up to cf82236: make
   redid only the stages whose inputs changed. Twice, after a change to a
