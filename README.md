@@ -26,8 +26,8 @@ with 25 SRAM macros, memory BIST and full scan.
 - **REL4 at the head.** The bank's whole runs at e42f057, one with `--record`
   and one with `--release`, pass 26 and 27 groups: setup +12.0 ps at SS and
   hold +3.2 ps at FF in every mode, `scan_en` timed in shift mode (+2,284.1 ps
-  setup at SS), electrical, LVS, DRC, IR drop 0.70%, gatesim, 48.5 mW. Both
-  fail on goals alone: the outline is 27,415 um2 against 26,670. That limit
+  setup at SS), electrical, LVS, DRC, IR drop 0.70%, gatesim, 48.5 mW, and
+  REL5's whole run at 7cca4fa gives the same figures. All fail on goals alone: the outline is 27,415 um2 against 26,670. That limit
   is the 53% starting utilization of release 1.0's netlist, and the repairs
   grew the bank's cells from 6,098 to 6,503 um2, so 53% now gives a bank
   158.652 um wide and a top of 177,694 um2 against 174,105. Both goals are
@@ -40,8 +40,8 @@ with 25 SRAM macros, memory BIST and full scan.
   (64cee33), REL5's top placement reads +131.2 ps there (REL4: -68.1 ps), and
   -54.7 ps for the level on two port paths at ideal clocks. T54's tree stage
   then read -43.5 ps, but its global route -48.3 ps (-53.4 ps on the guides):
-  the tree, balanced on an M6 wire estimate, spreads once its nets are routed
-  on M4 to M7 (mean latency 539.0 to 595.4 ps, 73 port registers out of the
+  the tree, balanced on an M6 wire estimate, spreads on the global route's
+  estimate of its nets on M4 to M7 (mean latency 539.0 to 595.4 ps, 73 port registers out of the
   window), and the `media_wr_ready` and readback input paths lose about
   114 ps to registers clocked ahead of the mean. T55, the same placement with
   the tree estimated on M5, read -32.9 ps at the tree stage and -37.4 ps at
