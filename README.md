@@ -185,8 +185,9 @@ Open:
   gains one flop with the top's own reset register at the head. REL5 rebuilds
   both levels (runs/runs.rst, "REL5"). Its bank ends with every group but the
   outline goal passing; its top stops ahead of detailed route, because the
-  clock tree, balanced on an M6 wire estimate, spreads once routed, and the
-  media write and readback port paths then miss by up to 53.4 ps (T54). Until
+  clock tree, balanced on an M6 wire estimate, spreads on the global route's
+  estimate, and the media write and readback port paths then miss by up to
+  53.4 ps on the guides (T54; T55 on an M5 estimate: 47.9 ps). Until
   both levels end in SIGNOFF PASS, with `scan_en` met in shift mode at SS and
   FF on the extracted layouts, the head is not signed off.
 
