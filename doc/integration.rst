@@ -2,7 +2,7 @@
 Whewellite-WCB integration notes
 ================================
 
-``wcb_top`` is a hard block of 418.716 x 415.8 um that buffers the host writes
+``wcb_top`` is a hard block of 427.356 x 415.8 um that buffers the host writes
 of one media channel. It contains four copies of the ``wcb_bank`` partition and
 the drain queue SRAM, and it is closed as one block with its own clock trees,
 power grid and scan chains. A controller with two media channels carries two
@@ -208,7 +208,7 @@ the placed bank. Its clock tree and routing read the finished bank's views, so
    * - Bank file
      - Contents
    * - ``build/wcb_bank/wcb_bank.lef``
-     - abstract, 154.332 x 172.8 um, signal pins on the east edge on M4 and M6,
+     - abstract, 158.652 x 172.8 um, signal pins on the east edge on M4 and M6,
        supply pins as M6 straps every 5.4 um, obstructions over the whole outline on M1 to M6
    * - ``build/wcb_bank/early/wcb_bank_SS.lib``,
        ``build/wcb_bank/early/wcb_bank_FF.lib``

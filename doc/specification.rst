@@ -803,22 +803,23 @@ Die and spine
 
 The four banks stand in two columns on either side of a north-south spine of
 top logic. The copies are mirrored so that each bank's spine edge faces the
-spine. The sizes below are those of ``make place-wcb_top`` at commit 637398e.
+spine. The sizes below are those of ``make place-wcb_top`` in run REL5 (commit
+7cca4fa).
 
 ============= ============= ===================================================
 Region        Size (um)     Contents
 ============= ============= ===================================================
-west column   154.332 wide  ``u_bank0`` north (R0), ``u_bank2`` south (MX)
+west column   158.652 wide  ``u_bank0`` north (R0), ``u_bank2`` south (MX)
 spine         110.052 wide  top logic, with the drain queue SRAM on the spine
                             axis at the north end beside the verify table and
                             media path, and the host hash and credit logic at
                             the south end
-east column   154.332 wide  ``u_bank1`` north (MY), ``u_bank3`` south (R180)
+east column   158.652 wide  ``u_bank1`` north (MY), ``u_bank3`` south (R180)
 channel       10.08 high    plain channel between the two banks of a column
 south strip   40.032 high   host input and acknowledgment registers, the
                             process monitor keep-out at the southwest corner
 north strip   20.088 high   media write and readback registers
-die           418.716 x     2 x 154.332 + 110 = 418.664 wide and
+die           427.356 x     2 x 158.652 + 110 = 427.304 wide and
               415.8         40 + 2 x 172.8 + 10 + 20 = 415.6 high, each
                             rounded up to the site and row grid
 ============= ============= ===================================================
@@ -1058,14 +1059,15 @@ The whole design is therefore about 200,000 cells rather than 121,000.
 Bank area and utilization
 -------------------------
 
-The six macros of a bank cover 7,876 um2. Synthesis gives 6,098 um2 of cells
-with every flop counted at the size of its scan twin, and the taps and end caps
-add about 75 um2. The core is 172.26 um high (the bank height less one row at
-each edge), so 53% utilization needs a core (6,098 + 7,876 + 75) / (0.53 x
-172.26) = 153.9 um wide. With the width rounded up to the M5 pitch and the edge
-sites added, the bank is 154.332 x 172.8 um at 52.9% (``make
-floorplan-wcb_bank``), and the placed bank reports 54% (``make
-place-wcb_bank``). The height is set by the two stacked data SRAMs (168 um)
+The six macros of a bank cover 7,876 um2. Synthesis gives 6,503 um2 of cells
+(8,841 flops) with every flop counted at the size of its scan twin, and the taps
+and end caps add about 75 um2. The core is 172.26 um high (the bank height less
+one row at each edge), so 53% utilization needs a core (6,503 + 7,876 + 75) /
+(0.53 x 172.26) = 158.3 um wide. With the width rounded up to the M5 pitch and
+the edge sites added, the bank is 158.652 x 172.8 um = 27,415 um2 at 52.9%
+(``make floorplan-wcb_bank``), and the placed bank reports 54% (``make
+place-wcb_bank``), both in run REL5 (commit 7cca4fa). The top around four such
+banks is 427.356 x 415.8 um = 177,694 um2. The height is set by the two stacked data SRAMs (168 um)
 with a margin of 4.8 um.
 
 Pins on the spine edge

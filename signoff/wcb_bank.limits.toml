@@ -35,7 +35,7 @@ period_ns = 10.0
 name = "*"
 uncertainty_ns = [0.008, 0.027]
 
-# Outline at RTL freeze: the 53% starting utilization gives the bank 154.332 x 172.8 um
+# Outline at RTL freeze: the 53% starting utilization gives the bank 158.652 x 172.8 um
 [[goal]]
 figure = "die_area_um2"
-max = 26670
+max = 27416

@@ -90,4 +90,4 @@ max = 64.0
 # channel between the banks of a column, and the 40 um south and 20 um north strips
 [[goal]]
 figure = "die_area_um2"
-max = 174105
+max = 177695

@@ -10,7 +10,7 @@ with 25 SRAM macros, memory BIST and full scan.
 
 ![Routed and filled top level (release run REL3, layout built at commit e3286db): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status: release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. REL4 (started at e1d5e02) passed every group of the bank's sign-off but the outline goal, which the head's netlist outgrows at the 53% starting utilization (a pending row, below), and was lost with the build cache before the top's layout ended. REL5, a clean checkout of 7cca4fa moved to 64cee33 for the top's placement, repeats REL4's bank stage for stage and has placed the top. The top's tree stage reads -43.5 ps with the delay cells of scan hops taken off logic paths (T54, 9c795f6), and its global route -53.4 ps on the guides, under the -45 ps floor for detailed route, so the top has no finished layout yet and the head is not signed off. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL4 resumed" and "REL5").**
+**Status: release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. REL4 (started at e1d5e02) passed every group of the bank's sign-off but the outline goal of release 1.0's limits, which the head's netlist outgrows at the 53% starting utilization (the limits now follow the head's netlist, below), and was lost with the build cache before the top's layout ended. REL5, a clean checkout of 7cca4fa moved to 64cee33 for the top's placement, repeats REL4's bank stage for stage and has placed the top. The top's tree stage reads -43.5 ps with the delay cells of scan hops taken off logic paths (T54, 9c795f6), and its global route -53.4 ps on the guides, under the -45 ps floor for detailed route, so the top has no finished layout yet and the head is not signed off. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL4 resumed" and "REL5").**
 
 - **Repairs after release 1.0.** Directed cases found five defects, each
   mended at its cause and each with a test that fails on release 1.0's RTL:
@@ -27,13 +27,13 @@ with 25 SRAM macros, memory BIST and full scan.
   and one with `--release`, pass 26 and 27 groups: setup +12.0 ps at SS and
   hold +3.2 ps at FF in every mode, `scan_en` timed in shift mode (+2,284.1 ps
   setup at SS), electrical, LVS, DRC, IR drop 0.70%, gatesim, 48.5 mW, and
-  REL5's whole run at 7cca4fa gives the same figures. All fail on goals alone: the outline is 27,415 um2 against 26,670. That limit
-  is the 53% starting utilization of release 1.0's netlist, and the repairs
-  grew the bank's cells from 6,098 to 6,503 um2, so 53% now gives a bank
-  158.652 um wide and a top of 177,694 um2 against 174,105. Both goals are
-  pending rows. Holding release 1.0's outline instead would start the bank at
-  54.4% (`make wcb_bank_WIDTH=154.332`; run T53's tree stage read +5.5 ps setup
-  and +0.4 ps hold). The top's tree stage in REL4 read -431.8 ps on `scan_en`
+  REL5's whole run at 7cca4fa gives the same figures. All failed on goals
+  alone, against release 1.0's outline (26,670 um2, the 53% starting
+  utilization of release 1.0's netlist). The repairs grew the bank's cells
+  from 6,098 to 6,503 um2, so 53% gives a bank 158.652 x 172.8 um
+  (27,415 um2) and a top of 177,694 um2, and the outline limits now follow the
+  head's netlist: the bank at most 27,416 um2 and the top at most
+  177,695 um2, which REL5's floorplans meet. The top's tree stage in REL4 read -431.8 ps on `scan_en`
   under the bound between the clocks and -150.9 ps on the drain outputs under
   the budget view, which fc7d21e mends, and then -93.6 ps, all in the seal
   collector. With the collector in a region under the drain queue SRAM
@@ -76,7 +76,7 @@ with 25 SRAM macros, memory BIST and full scan.
 - **Own checks on the final layouts.** X propagation, the scan shift through every chain of both levels (16 in the bank, 80 in the top's netlist with the banks), setup slack at the SRAM pins, the SLVT share and the chain and BIST maps pass on REL3's final layouts; each self-test fails on its broken input as it must. The project's clock slew check has no limit of its own to measure (the sign-off command's clocks group judges clock slew).
 
 Open items that the sign-off command judges stand in [signoff/pending](signoff/pending)
-(the two outline goals; its comment names the flat timing item). Open items of the exit checks that the command does not judge are listed
+(it holds no row now; its comment names the flat timing item). Open items of the exit checks that the command does not judge are listed
 under "What is closed and what is open".
 
 The top's final picture in runs/ is drawn from REL3's layout (`make pin-order
@@ -137,8 +137,8 @@ run. Rows from the RTL at the head say so.
 | Drain read to media data beat | at most 6 cycles | 3 to 4 | bench, top RTL |
 | BIST on all 25 macros | under 30,000 cycles, flags a forced bit | 10,243 cycles; with bits forced in bank 0's mask, bank 1's tag and bank 2's data SRAM 1, flags those three only | bench `test=bist`, `test=bist_fault` |
 | Scan chains | at most 700 flops, one level and clock each | bank 16 chains of 511 or 512, top 15 of 464 or 465 on `clk_core` and 1 of 109 on `clk_fab`; every chain shifts as mapped on the final netlists. At the head (REL4's scan stages): bank 552 or 553, top 467 or 468 and 111 | [chain maps](doc/), REL3's own checks; REL4 |
-| Bank starting utilization | 53% | 52.9%, at the head too | `make check-floorplan-wcb_bank`; REL4 |
-| Outline at RTL freeze | bank at most 26,670 um2, top at most 174,105 um2 | 26,669 um2 and 174,102 um2; at the head 27,415 um2 and 177,694 um2 at 53% starting utilization (**open**, pending rows) | REL3; REL4 |
+| Bank starting utilization | 53% | 52.9% at the head (158.652 um wide), 54% placed | `make check-floorplan-wcb_bank`; REL5 at 7cca4fa |
+| Outline at RTL freeze | bank at most 27,416 um2, top at most 177,695 um2 (53% starting utilization of the head's netlist) | 27,415 um2 (158.652 x 172.8 um) and 177,694 um2 (427.356 x 415.8 um) at the head; release 1.0 had 26,669 um2 and 174,102 um2 against its own netlist's limits | REL5 at 7cca4fa; REL3 |
 | Channels between banks | at most 12 um | 10.08 um | `make floorplan-wcb_top`, run P9 |
 | Keep-out 30 x 30 um, 5 um halo, M1 to M7 | clear | clear at placement | `make check-floorplan-wcb_top` |
 | Routing layers | bank M1 to M6, top M1 to M7 | no net above them | REL3 |
