@@ -10,7 +10,7 @@ with 25 SRAM macros, memory BIST and full scan.
 
 ![Routed and filled top level (release run REL3, layout built at commit e3286db): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status: release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. REL4 (started at e1d5e02) passed every group of the bank's sign-off but the outline goal of release 1.0's limits, which the head's netlist outgrows at the 53% starting utilization (the limits now follow the head's netlist, below), and was lost with the build cache before the top's layout ended. REL5, a clean checkout of 7cca4fa moved to 64cee33 for the top's placement, repeats REL4's bank stage for stage and has placed the top. The top's tree stage reads -43.5 ps with the delay cells of scan hops taken off logic paths (T54, 9c795f6), and its global route -53.4 ps on the guides, under the -45 ps floor for detailed route, so the top has no finished layout yet and the head is not signed off. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL4 resumed" and "REL5").**
+**Status (figures at commit 79519e7 and the runs named): release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. The bank of the head is signed off: REL6's release run at 79519e7, on the bank that REL5 built at 7cca4fa (no later commit changes a bank stage), ends in SIGNOFF PASS with 29 groups, the lock and the outline goal included ([excerpt](runs/signoff_bank_REL6_release.txt)). The top of the head is not: REL5 has placed it (64cee33), T54 built its tree and global route (9c795f6, -53.4 ps on the guides against the -45 ps floor), and T56 routed that global route for ten iterations as a trial, which reads -74.9 ps at SS and -17.9 ps hold at FF on the extracted wires with 1,037 violations left, 715 of them in a strip between the seal collector's region and the drain queue SRAM that the tree and hold repair pack to 96%. So the top has no finished layout, and the head is not signed off at the top level. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL4 resumed", "REL5", "REL6" and "T54's and T55's detailed routes again").**
 
 - **Repairs after release 1.0.** Directed cases found five defects, each
   mended at its cause and each with a test that fails on release 1.0's RTL:
@@ -123,7 +123,7 @@ run. Rows from the RTL at the head say so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode. At the head: bank +12.0 ps setup at SS, +3.2 ps hold at FF; top not finished (tree stage -43.5 ps, global route -48.3 ps) | REL3; REL4 at e42f057; T54 at 9c795f6 |
+| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode. At the head: bank +12.0 ps setup at SS, +3.2 ps hold at FF (SIGNOFF PASS); top not finished (tree stage -43.5 ps, global route -48.3 ps, trial route after ten iterations -74.9 ps and -17.9 ps hold, extracted) | REL3; REL6 at 79519e7; T54 and T56 at 9c795f6 |
 | Port registers | within 44.4 ps of the mean | bank 25.6 ps at SS; top 37.9 ps at SS, 30.5 ps at FF, 0 of 1,927 over | REL3 |
 | Clock slew | at most 60 ps | bank 47.9 ps, top 38.4 ps | REL3 |
 | Signal slew | at most 320 ps | bank 281.5 ps, top 319.8 ps, no pin over | REL3 |
@@ -132,7 +132,7 @@ run. Rows from the RTL at the head say so.
 | Sustained merges | at least 900 per kilocycle | 968 at release 1.0, 957 at the head | bench `test=workload` |
 | RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, REL3 |
 | Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 at release 1.0; at the head 7.68 x 8 = 61.4 in the bench, and with random addresses 62.2 at 8, 62.5 at 16 and 62.7 at 24 entries (64.0, 69.2 and 72.2 at release 1.0) | bench `test=workload`; `make test-retire-rate` at e1d5e02 |
-| Scan enable in shift mode | timed at 10 ns, setup and hold | at the head: bank sign-off +2,284.1 ps setup at SS, +3.2 ps hold at FF, on the extracted layout; top not finished (**open**); release 1.0 held it by case analysis and timed nothing | REL4 at e42f057 |
+| Scan enable in shift mode | timed at 10 ns, setup and hold | at the head: bank sign-off +2,284.1 ps setup at SS, +3.2 ps hold at FF, on the extracted layout; top not finished (**open**); release 1.0 held it by case analysis and timed nothing | REL4 at e42f057; REL6 at 79519e7 |
 | Readback port to acknowledgment | at most 5 cycles | 5 | bench, top RTL |
 | Drain read to media data beat | at most 6 cycles | 3 to 4 | bench, top RTL |
 | BIST on all 25 macros | under 30,000 cycles, flags a forced bit | 10,243 cycles; with bits forced in bank 0's mask, bank 1's tag and bank 2's data SRAM 1, flags those three only | bench `test=bist`, `test=bist_fault` |
@@ -145,12 +145,12 @@ run. Rows from the RTL at the head say so.
 | Detailed route violations | none | 0 at both levels | REL3 |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | REL3 |
 | GDS and hand-off views | both levels | GDS of both filled levels (the top's with the bank merged); SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists and both abstracts, each read back in its stage; the pin order of both levels in `doc/` | REL3 |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.12% on VDD, 1.23% on VSS; bank at the head 0.70% | REL3; REL4 |
-| Power at sign-off's corner | reported | bank 48.2 mW; top 224.7 mW with the four banks; bank at the head 48.5 mW | REL3; REL4 |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.12% on VDD, 1.23% on VSS; bank at the head 0.70% | REL3; REL4; REL6 |
+| Power at sign-off's corner | reported | bank 48.2 mW; top 224.7 mW with the four banks; bank at the head 48.5 mW | REL3; REL4; REL6 |
 | SLVT share | at most 35% | bank 1.0% (507 of 49,944 cells); top 1.8% outside the banks, 1.2% with them (2,798 of 242,657) | REL3's own checks |
 | Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,944 placed in the final layout; 42,329 synthesized and 52,852 placed at the head | REL3; REL4 |
 | Cells, top (planned 17,000) | estimate | 29,254 synthesized, 42,881 placed in the final layout outside the banks; 29,455 synthesized at the head | REL3; `make synth` at e1d5e02 |
-| Sign-off | SIGNOFF PASS at both levels | release 1.0: bank and top SIGNOFF PASS with the release bars at cf82236; the head: the bank passes every group but goals (outline), the top has no finished layout (**open**) | REL3; REL4 |
+| Sign-off | SIGNOFF PASS at both levels | release 1.0: bank and top SIGNOFF PASS with the release bars at cf82236; the head: the bank SIGNOFF PASS with the release bars (29 groups), the top has no finished layout (**open**) | REL3; REL6 at 79519e7 |
 
 The planned cell counts do not hold. The bank holds about 8,200 flops, 4,268 of
 them in its six-line input queue, and the top about 7,200 at eight verify
@@ -177,19 +177,24 @@ tests.
 
 Open:
 
-- **New layout and sign-off of both levels.** The repairs change the bank
+- **New layout and sign-off of the top.** The repairs change the bank
   (sweep, drain path) and the top (BIST control, reset crossing, bank reset
-  registers, drain queue) and the constraints of both levels, so release 1.0's
-  layouts, views, the top's pin order and picture are not of the head's RTL.
-  The chain maps in `doc/` are from REL4's placement at e1d5e02; the top's
-  gains one flop with the top's own reset register at the head. REL5 rebuilds
-  both levels (runs/runs.rst, "REL5"). Its bank ends with every group but the
-  outline goal passing; its top stops ahead of detailed route, because the
-  clock tree, balanced on an M6 wire estimate, spreads on the global route's
-  estimate, and the media write and readback port paths then miss by up to
-  53.4 ps on the guides (T54; T55 on an M5 estimate: 47.9 ps). Until
-  both levels end in SIGNOFF PASS, with `scan_en` met in shift mode at SS and
-  FF on the extracted layouts, the head is not signed off.
+  registers, drain queue) and the constraints of both levels. The bank is laid
+  out again and signed off (REL5's layout, REL6's release run). The top's
+  release 1.0 layout, views, pin order and final picture are not of the head's
+  RTL. The chain maps in `doc/` are from REL4's placement at e1d5e02; the
+  top's gains one flop with the top's own reset register at the head. The top
+  of REL5 stops ahead of a finished route: its tree, balanced on an M6 wire
+  estimate, spreads on the global route's estimate, and the media write and
+  readback port paths then miss by up to 53.4 ps on the guides (T54; T55 on an
+  M5 estimate: 47.9 ps; T55's route was lost for want of memory, so the
+  extracted comparison of the two estimates is still to be made). T56's trial
+  route of T54's guides reads -74.9 ps on the extracted wires, on request FIFO
+  clock gate enables that lose 105.6 ps to the tree, and leaves 1,037
+  violations, most in a strip south-west of the drain queue SRAM that placement
+  fills to 79% and the tree stage to 96%. Until the top ends in SIGNOFF PASS,
+  with `scan_en` met in shift mode at SS and FF on its extracted layout, the
+  head is not signed off; the top's outline goal is judged in that run.
 
 - **Flat timing budgets.** Flat timing across both levels meets setup and hold
   in every pin group, mode and corner, but the top's side of a bank pin takes
