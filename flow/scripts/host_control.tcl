@@ -8,6 +8,11 @@
 # ing_valid), so the cells that decide them are kept in a region over the south strip, beside the
 # pins that feed them: the credit, ready, bank-valid and credit-return registers and the logic of
 # their fan-in cone up to registers and ports.
+# The region is not blocked for the global placer: the members are drawn to the host pins from
+# wherever the spreading put them, and the south strip holds little else
+if {$::place_phase eq "block"} {
+  return
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -76,6 +76,14 @@ set y1 [expr {[$ram_box yMin] - 20 * $dbu}]
 set y1 [expr {$row_origin + ($y1 - $row_origin) / $row_height * $row_height}]
 set y0 [expr {$y1 - $rows * $row_height}]
 
+# Ahead of the spreading, only block the region for the global placer, so that the spreading leaves
+# it empty and the detailed placer has no other cells to push out of it
+if {$::place_phase eq "block"} {
+  lappend ::region_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  puts [format "seal collector: region blocked for the global placer in x %.1f to %.1f um, y %.1f to %.1f um" \
+    [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+  return
+}
 set region [odb::dbRegion_create $block seal_collect]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $x0 $y0 $x1 $y1
