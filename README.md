@@ -10,7 +10,7 @@ with 25 SRAM macros, memory BIST and full scan.
 
 ![Routed and filled top level (release run REL3, layout built at commit e3286db): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status (figures at commit 79519e7 and the runs named): release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. The bank of the head is signed off: REL6's release run at 79519e7, on the bank that REL5 built at 7cca4fa (no later commit changes a bank stage), ends in SIGNOFF PASS with 29 groups, the lock and the outline goal included ([excerpt](runs/signoff_bank_REL6_release.txt)). The top of the head is not: REL5 has placed it (64cee33), T54 built its tree and global route (9c795f6, -53.4 ps on the guides against the -45 ps floor), and T56 routed that global route for ten iterations as a trial, which reads -74.9 ps at SS and -17.9 ps hold at FF on the extracted wires with 1,037 violations left, 715 of them in a strip between the seal collector's region and the drain queue SRAM that the tree and hold repair pack to 96%. So the top has no finished layout, and the head is not signed off at the top level. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL4 resumed", "REL5", "REL6" and "T54's and T55's detailed routes again").**
+**Status (figures at commit 52b5661 and the runs named): release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. The bank of the head is signed off: REL6's release run at 79519e7, on the bank that REL5 built at 7cca4fa (no later commit changes a bank stage), ends in SIGNOFF PASS with 29 groups, the lock and the outline goal included ([excerpt](runs/signoff_bank_REL6_release.txt)). The top of the head is not: REL5 has placed it (64cee33), T54 built its tree and global route (9c795f6, -53.4 ps on the guides against the -45 ps floor), and T56 routed that global route for ten iterations as a trial, which reads -74.9 ps at SS and -17.9 ps hold at FF on the extracted wires with 1,037 violations left, 715 of them in a strip between the seal collector's region and the drain queue SRAM that the tree and hold repair pack to 96%. So the top has no finished layout, and the head is not signed off at the top level. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL4 resumed", "REL5", "REL6" and "T54's and T55's detailed routes again").**
 
 - **Repairs after release 1.0.** Directed cases found five defects, each
   mended at its cause and each with a test that fails on release 1.0's RTL:
@@ -128,7 +128,7 @@ run. Rows from the RTL at the head say so.
 | Clock slew | at most 60 ps | bank 47.9 ps, top 38.4 ps | REL3 |
 | Signal slew | at most 320 ps | bank 281.5 ps, top 319.8 ps, no pin over | REL3 |
 | Flat timing across both levels | met, with the team's bank budgets | setup and hold met in every pin group, mode and corner (worst +14.8 ps setup, +21.2 ps hold); the top's side overruns the 444.5 ps budget in 7 pin groups, up to 635.5 ps (**open**); with the budget ECOs (off by default) 5 groups, up to 522.7 ps, on a layout that misses the slew limit on one pin | X4, REL3; X6 at 840ab9d |
-| Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path, now inside its region; at the head the top reads -54.7 ps on the `media_wr_ready` port path and +131.2 ps in the seal collector (**open**) | runs R10, T25; REL5 at 64cee33 |
+| Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path at release 1.0; at the head the top reads -50.1 ps, TNS -496 ps, on the host credit path (**open**; REL5 at 64cee33: -54.7 ps, TNS -788 ps) | runs R10, T25; T59 at 52b5661; REL5 |
 | Sustained merges | at least 900 per kilocycle | 968 at release 1.0, 957 at the head | bench `test=workload` |
 | RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, REL3 |
 | Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 at release 1.0; at the head 7.68 x 8 = 61.4 in the bench, and with random addresses 62.2 at 8, 62.5 at 16 and 62.7 at 24 entries (64.0, 69.2 and 72.2 at release 1.0) | bench `test=workload`; `make test-retire-rate` at e1d5e02 |
@@ -191,8 +191,13 @@ Open:
   extracted comparison of the two estimates is still to be made). T56's trial
   route of T54's guides reads -74.9 ps on the extracted wires, on request FIFO
   clock gate enables that lose 105.6 ps to the tree, and leaves 1,037
-  violations, most in a strip south-west of the drain queue SRAM that placement
-  fills to 79% and the tree stage to 96%. Until the top ends in SIGNOFF PASS,
+  violations, most in a band north of the seal collector's region that the
+  detailed placer packs with the cells it pushes out of the region (87% at
+  REL5's placement, 93% after the tree). 52b5661 blocks the region for the
+  global placer; its placement (T59) reads 43% in that band and -50.1 ps,
+  TNS -496 ps (REL5: -54.7 ps, TNS -788 ps), so the -45 ps placement target is
+  still missed by 5.1 ps on the host credit path. T59's tree stage and routes
+  are the next runs. Until the top ends in SIGNOFF PASS,
   with `scan_en` met in shift mode at SS and FF on its extracted layout, the
   head is not signed off; the top's outline goal is judged in that run.
 
