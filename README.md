@@ -196,8 +196,9 @@ Open:
   REL5's placement, 93% after the tree). 52b5661 blocks the region for the
   global placer; its placement (T59) reads 43% in that band and -50.1 ps,
   TNS -496 ps (REL5: -54.7 ps, TNS -788 ps), so the -45 ps placement target is
-  still missed by 5.1 ps on the host credit path. T59's tree stage and routes
-  are the next runs. Until the top ends in SIGNOFF PASS,
+  still missed by 5.1 ps on the host credit path. T59's tree stage reads
+  -3.3 ps, TNS -35 ps at SS and -1.1 ps hold at FF (T54: -43.5 ps, TNS
+  -6,142 ps); its global and detailed routes are the next runs. Until the top ends in SIGNOFF PASS,
   with `scan_en` met in shift mode at SS and FF on its extracted layout, the
   head is not signed off; the top's outline goal is judged in that run.
 
