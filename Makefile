@@ -95,9 +95,12 @@ ci: check model-test early-wcb_top check-floorplan-wcb_bank early-placed-wcb_ban
 
 # Sign-off of every level: each is built to GDS and its hand-off views, the bank's whole run goes
 # ahead of the top's, and the project's own checks follow. A level's verdict is kept so that the
-# top and the checks still run after a miss, and the target fails at the end.
+# top and the checks still run after a miss, and the target fails at the end, also where a level's
+# detailed route stage found setup on the guides below its floor (the stage's miss file).
 signoff: $(LEVELS:%=signoff-%)
 	@failed=""; for level in $(LEVELS); do grep -qx PASS build/signoff/$$level.verdict || failed="$$failed $$level"; done; \
+	for level in $(LEVELS); do miss=build/$$level/reports/route_floor.miss; \
+	  if [ -e $$miss ]; then cat $$miss; failed="$$failed $$level-route-floor"; fi; done; \
 	$(MAKE) --no-print-directory checks FLAT_ARGS=--final || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory checks-selftest || failed="$$failed checks-selftest"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; echo "signoff: PASS"

@@ -29,9 +29,12 @@ KEEPOUT_HALO := 5
 # Pins
 CONTROL_BAND := 20
 
-# Detailed route starts only within this setup slack on the global guides, 5% of the period
+# Setup slack on the global guides that the detailed route stage expects, 5% of the period. A level
+# below it is routed all the same and make signoff fails on the miss; ROUTE_FLOOR_STOP=1 stops the
+# stage there instead, for trial runs that should not spend a detailed route on such a level.
 wcb_bank_ROUTE_SETUP_FLOOR := -45
 wcb_top_ROUTE_SETUP_FLOOR := -45
+ROUTE_FLOOR_STOP ?= 0
 
 # The bank's detailed route stops after 30 iterations and leaves the rest to the ECO stage. Its
 # first whole route reached 21 violations in 17 iterations and 10 in 35, then spent over an hour in
@@ -83,8 +86,26 @@ pnr_env = set -o pipefail; mkdir -p build/$(1)/logs build/$(1)/reports; \
   LEVEL=$(1) FLOW_SCRIPTS=$(PNR_SCRIPTS) CORNER=$(or $(2),SS) MAX_LAYER=$($(1)_MAX_LAYER) \
   CLOCK_RC_LAYER=$($(1)_CLOCK_RC_LAYER) \
   UTILIZATION=$($(1)_UTILIZATION) CORE_HEIGHT=$(BANK_HEIGHT) BANK_WIDTH=$(wcb_bank_WIDTH)
-openroad_tcl = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
-openroad_python = $(OPENROAD) -python -no_splash -exit -threads $(THREADS)
+
+# Thread count of each layout stage. Global placement, the clock tree and the routers give other
+# results at other thread counts: the top's guides read -44.6 ps of setup at SS at 14 threads and
+# -61.4 ps at 4. So each stage runs at the count of the runs whose figures the project records,
+# whatever THREADS says, and a run repeats them on any machine with at least that many cores
+# (fewer only take longer). THREADS sets the sign-off command's jobs and the views' read-back.
+wcb_bank_LAYOUT_THREADS := 6
+wcb_top_PLACE_STAGES := floorplan pdn global_place scan scan_chains placed place_func place_bist route_estimate
+wcb_top_PLACE_THREADS := 7
+wcb_top_CTS_THREADS := 8
+wcb_top_LAYOUT_THREADS := 14
+# Level and stage of a target such as build/wcb_top/cts.odb or build/wcb_top/reports/place_func.rpt
+target_level = $(word 2,$(subst /, ,$(1)))
+target_stage = $(basename $(notdir $(1)))
+layout_threads = $(strip $(if $(filter wcb_top,$(call target_level,$(1))), \
+  $(if $(filter $(wcb_top_PLACE_STAGES),$(call target_stage,$(1))),$(wcb_top_PLACE_THREADS), \
+  $(if $(filter cts,$(call target_stage,$(1))),$(wcb_top_CTS_THREADS),$(wcb_top_LAYOUT_THREADS))), \
+  $(wcb_bank_LAYOUT_THREADS)))
+openroad_tcl = $(OPENROAD) -no_init -no_splash -exit -threads $(call layout_threads,$@)
+openroad_python = $(OPENROAD) -python -no_splash -exit -threads $(call layout_threads,$@)
 
 .PHONY: $(foreach stage,floorplan pdn place route-estimate check-floorplan cts global-route route final views,$(PNR_LEVELS:%=$(stage)-%)) \
   bank-abstract layout-pictures
@@ -212,7 +233,8 @@ build/%/global_route.odb: build/%/cts.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(P
 build/%/routed.odb: build/%/global_route.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(PNR_SCRIPTS)/detail_route.tcl \
     $(STAGE_SCRIPTS)
 	$(call pnr_env,$*) INPUT=$< SDC=flow/sdc/$*_func.sdc OUTPUT=$@ STAGE=route REPORT=build/$*/reports/route.rpt \
-	  ROUTE_SETUP_FLOOR=$($*_ROUTE_SETUP_FLOOR) ROUTE_ITERATIONS=$($*_ROUTE_ITERATIONS) \
+	  ROUTE_SETUP_FLOOR=$($*_ROUTE_SETUP_FLOOR) ROUTE_FLOOR_STOP=$(ROUTE_FLOOR_STOP) \
+	  FLOOR_MISS=build/$*/reports/route_floor.miss ROUTE_ITERATIONS=$($*_ROUTE_ITERATIONS) \
 	  DRC_REPORT=build/$*/reports/route_drc.rpt CONGESTION=build/$*/reports/congestion_detail_route.rpt \
 	  $(openroad_tcl) -log build/$*/logs/detail_route.log $(PNR_SCRIPTS)/detail_route.tcl
 

@@ -18,12 +18,23 @@ if {[check_antennas]} {
   check_placement -verbose
 }
 
-# Stop unless setup is within the level's floor on the guides
+# Setup on the guides against the level's floor. A miss is written to the miss file, which make
+# signoff lists as a failure with its figure, and the level is routed all the same, so that its
+# sign-off still runs and reports every other figure. With ROUTE_FLOOR_STOP = 1 the stage stops on
+# a miss instead and routes nothing.
 estimate_parasitics -global_routing
 set setup [sta::worst_slack -corner SS -max]
 puts [format "detail route: setup WNS %.1f ps at SS before routing, floor %s ps" $setup $::env(ROUTE_SETUP_FLOOR)]
+file delete $::env(FLOOR_MISS)
 if {$setup < $::env(ROUTE_SETUP_FLOOR)} {
-  error "setup misses by more than [expr {-$::env(ROUTE_SETUP_FLOOR)}] ps on the guides, so the level is not routed"
+  set miss [format "setup WNS %.1f ps at SS on the guides, below the floor of %s ps" $setup $::env(ROUTE_SETUP_FLOOR)]
+  if {$::env(ROUTE_FLOOR_STOP) eq "1"} {
+    error "detail route: $miss, so the level is not routed"
+  }
+  set channel [open $::env(FLOOR_MISS) w]
+  puts $channel "$::env(LEVEL) detail route: $miss"
+  close $channel
+  puts "detail route: MISS, $miss; the level is routed and the miss is written to $::env(FLOOR_MISS)"
 }
 
 # Route on the global guides, for a set number of iterations where the level gives one. The

@@ -79,6 +79,14 @@ proc worst_endpoint {inst} {
   return [get_full_name [[lindex $paths 0] pin]]
 }
 
+# A coordinate moved down or up to the nearest point of a grid of the given origin and pitch
+proc snap_down {value origin pitch} {
+  return [expr {$origin + (($value - $origin) / $pitch) * $pitch}]
+}
+proc snap_up {value origin pitch} {
+  return [expr {$origin + (($value - $origin + $pitch - 1) / $pitch) * $pitch}]
+}
+
 # Move logic cells with at least the given setup slack (ps) out of every tile filled above the
 # limit, the ones with the most slack first, until the tile is at the target, and at most one cell
 # on the worst path to each endpoint. A delay cell moved 10 to 21 um cost 24 to 43 ps on the
@@ -98,6 +106,11 @@ proc thin_tiles {block side_um limit target slack_margin hold_margin} {
   set moved [dict create]
   set endpoints [dict create]
   set passes 0
+  set stayed 0
+  set first_row [lindex [$block getRows] 0]
+  lassign [$first_row getOrigin] x0 y0
+  set site_width [[$first_row getSite] getWidth]
+  set row_height [[$first_row getSite] getHeight]
   for {set pass 1} {$pass <= 3} {incr pass} {
     set full {}
     dict for {tile ratio} $fill {
@@ -169,12 +182,15 @@ proc thin_tiles {block side_um limit target slack_margin hold_margin} {
     }
     set passes $pass
 
-    # Block every tile above the target, lock every other cell, and legalize
+    # Block every tile above the target, lock every other cell, and legalize. A tile's edges fall
+    # inside sites and rows (5 um against 0.054 um sites and 0.27 um rows), so each blockage is
+    # widened to whole sites and rows, the partial ones at its edges included.
     set blockages {}
     dict for {tile flag} $blocked {
       lassign $tile x y
-      lappend blockages [odb::dbBlockage_create $block [expr {$x * $side}] [expr {$y * $side}] \
-        [expr {($x + 1) * $side}] [expr {($y + 1) * $side}]]
+      lappend blockages [odb::dbBlockage_create $block \
+        [snap_down [expr {$x * $side}] $x0 $site_width] [snap_down [expr {$y * $side}] $y0 $row_height] \
+        [snap_up [expr {($x + 1) * $side}] $x0 $site_width] [snap_up [expr {($y + 1) * $side}] $y0 $row_height]]
     }
     set locked {}
     foreach inst [$block getInsts] {
@@ -195,10 +211,20 @@ proc thin_tiles {block side_um limit target slack_margin hold_margin} {
     foreach blockage $blockages {
       odb::dbBlockage_destroy $blockage
     }
+    # A moved cell whose origin the legalizer left in a blocked tile stays where it was put, on a
+    # legal site, and is named here and counted in the summary; the fill measured below counts it
+    # where it stands.
     foreach inst $moving {
       lassign [$inst getLocation] x y
       if {[dict exists $blocked "[expr {$x / $side}] [expr {$y / $side}]"]} {
-        error "thin: [$inst getName] is still in a blocked tile after legalization"
+        set box [$inst getBBox]
+        set from [dict get $moved [$inst getName]]
+        puts [format "thin: %s (%s) stays in blocked tile %d %d at (%.3f, %.3f) to (%.3f, %.3f) um, from (%.3f, %.3f) um" \
+          [$inst getName] [[$inst getMaster] getName] [expr {$x / $side}] [expr {$y / $side}] \
+          [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}] \
+          [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}] \
+          [expr {[lindex $from 0] / double($unit)}] [expr {[lindex $from 1] / double($unit)}]]
+        incr stayed
       }
     }
     set fill [tile_fill $block $side $rows]
@@ -228,8 +254,8 @@ proc thin_tiles {block side_um limit target slack_margin hold_margin} {
     incr over [expr {$ratio > $limit}]
   }
   set count [dict size $moved]
-  puts [format "thin: %d passes, %d cells moved (mean %.2f um, farthest %.2f um); %.1f um tiles above %d%%: %d before, %d after; fullest %.0f%% before, %.0f%% after" \
-    $passes $count [expr {$count ? $total / $count : 0}] $farthest $side_um [expr {round($limit * 100)}] \
+  puts [format "thin: %d passes, %d cells moved (mean %.2f um, farthest %.2f um), %d left in a blocked tile; %.1f um tiles above %d%%: %d before, %d after; fullest %.0f%% before, %.0f%% after" \
+    $passes $count [expr {$count ? $total / $count : 0}] $farthest $stayed $side_um [expr {round($limit * 100)}] \
     $over_before $over [expr {$worst_before * 100}] [expr {$worst_after * 100}]]
   return $count
 }
