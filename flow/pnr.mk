@@ -83,7 +83,7 @@ wcb_top_CLOCK_RC_LAYER := M6
 
 # Per-level environment of every stage
 pnr_env = set -o pipefail; mkdir -p build/$(1)/logs build/$(1)/reports; \
-  LEVEL=$(1) FLOW_SCRIPTS=$(PNR_SCRIPTS) CORNER=$(or $(2),SS) MAX_LAYER=$($(1)_MAX_LAYER) \
+  LEVEL=$(1) FLOW_SCRIPTS=$(PNR_SCRIPTS) CORNER=$(or $(2),SS) MAX_LAYER=$($(1)_MAX_LAYER) THREADS=$(call layout_threads,$@) \
   CLOCK_RC_LAYER=$($(1)_CLOCK_RC_LAYER) \
   UTILIZATION=$($(1)_UTILIZATION) CORE_HEIGHT=$(BANK_HEIGHT) BANK_WIDTH=$(wcb_bank_WIDTH)
 
