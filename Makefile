@@ -79,10 +79,10 @@ early-%: build/%/synth.v
 early-placed-%: build/%/placed.odb
 	$(SIGNOFF) run signoff/$*.toml --early $<
 
-# Lock, design, bench, coverage and mutants of both levels
+# Lock, design, bench, coverage and mutants of both levels, and the top's planted faults
 # The bank is tested where it stands in the top's bench, and its mutants are drawn from its own modules.
 check:
-	$(SIGNOFF) run signoff/wcb_top.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/wcb_top.toml --only lock,design,bench,coverage,mutants,faults
 	$(SIGNOFF) run signoff/wcb_bank.toml --only lock,design,bench,coverage,mutants
 
 # Reference model tests

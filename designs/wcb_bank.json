@@ -67,6 +67,7 @@
       "+test=same_line",
       "+test=conflict",
       "+test=sweep",
+      "+test=wait_sweep",
       "+test=replay",
       "+test=stalls",
       "+test=core_reset +sram_init=random",

@@ -97,3 +97,9 @@ reason = "scan data that a bank's chain flops take only in the shift mode, with 
 synth = "build/wcb_top/synth.v"
 odb = "build/wcb_top/final.odb"
 gds = "build/wcb_top/final.gds"
+
+# A waiting merge that issues again without a release takes the slots that a walk started by the
+# sweep interval would use, which the bench's wait_sweep run times at the media write port
+[[fault]]
+patch = "tests/faults/waiting_merge_retry.patch"
+fails = "bench:run/test=wait_sweep"

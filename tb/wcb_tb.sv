@@ -1721,6 +1721,134 @@ module wcb_tb;
     final_check();
   endtask
 
+  // Open lines in one bank, leave a head merge of that bank waiting for a release that the held
+  // readbacks keep back, then let the sweep interval start a walk. The waiting merge must leave the
+  // free slots to the walk, so the lines reach the media at about one step per slot.
+  task automatic test_wait_sweep();
+    localparam int BANK = 1;
+    localparam int FULL_SET = NUM_SETS - 1;
+    localparam int LINES = 6;
+    localparam int BEHIND = 3;
+    localparam int REGISTER_COPY = 40;
+    localparam int SEAL_TO_MEDIA = 64;
+    localparam int GIVE_UP = 4000;
+    logic [ADDR_BITS-1:0] lines [LINES];
+    logic [ADDR_BITS-1:0] set_lines [5];
+    logic [31:0]          params;
+    longint               start;
+    longint               latest;
+    longint               bound;
+    int                   written;
+    string                offsets;
+    bit                   fresh;
+
+    // Every written line keeps its verify entry while the readbacks are held, so the eviction and the
+    // measured lines must fit in the table together.
+    reg_read(REG_PARAMS, params);
+    if (int'(params[7:0]) < LINES + 1) begin
+      fail($sformatf("wait_sweep: PARAMS gives %0d verify entries, the test needs %0d", params[7:0], LINES + 1));
+      return;
+    end
+    set_sweep_interval(0);
+    u_media.hold(1'b1);
+
+    // open lines in every tenth set
+    note($sformatf("wait_sweep: %0d partial lines in sets %0d to %0d of bank %0d, readbacks held", LINES,
+                   FULL_SET - 1 - 10 * (LINES - 1), FULL_SET - 1, BANK));
+    for (int line = 0; line < LINES; line++) begin
+      lines[line] = address_at(BANK, FULL_SET - 1 - 10 * (LINES - 1 - line), random_tag());
+      send(lines[line], byte_run(8 * line, 8));
+    end
+
+    // fill the last set, then miss in it
+    note($sformatf("wait_sweep: four open lines in set %0d, then a miss to that set with %0d writes behind it",
+                   FULL_SET, BEHIND));
+    for (int line = 0; line < 5; line++) begin
+      do begin
+        set_lines[line] = address_at(BANK, FULL_SET, random_tag());
+        fresh = 1'b1;
+        for (int other = 0; other < line; other++) begin
+          fresh &= set_lines[other] != set_lines[line];
+        end
+      end while (!fresh);
+    end
+    for (int line = 0; line < 4; line++) begin
+      send(set_lines[line], byte_run(16 * line, 8));
+    end
+    wait_host_idle(500);
+    wait_cycles(30);
+    send(set_lines[4], byte_run(0, 8));
+
+    // Queue writes to other sets behind the miss, as in a loaded bank. They wait with it, and they
+    // must not take the walk's slots either.
+    for (int line = 1; line <= BEHIND; line++) begin
+      send(address_at(BANK, line, random_tag()), byte_run(0, 8));
+    end
+    wait_host_idle(500);
+    wait_sealed(set_lines, 1, 400);
+    wait_cycles(100);
+
+    // one eviction, no other line written
+    if (sealed_lines(set_lines) != 1 || seals_of(set_lines[4]) != 0) begin
+      fail($sformatf("wait_sweep: the miss in set %0d left %0d of its four lines and its own line %0d times written, expected 1 and 0",
+                     FULL_SET, sealed_lines(set_lines), seals_of(set_lines[4])));
+    end
+    foreach (lines[line]) begin
+      if (seals_of(lines[line]) != 0) begin
+        fail($sformatf("wait_sweep: open line 0x%09h written before the walk", lines[line]));
+      end
+    end
+
+    // A nonzero interval written over 0 starts a walk at once.
+    note("wait_sweep: SWEEP_INTERVAL written over 0, measuring the walk at the media write port");
+    start = cycle;
+    reg_write(REG_SWEEP_INTERVAL, SWEEP_INTERVAL_DEFAULT);
+
+    // wait for the seal beats of the open lines
+    written = 0;
+    while (written < LINES && cycle - start <= GIVE_UP) begin
+      wait_cycles(1);
+      written = 0;
+      foreach (lines[line]) begin
+        written += seals_of(lines[line]) != 0;
+      end
+    end
+    latest = 0;
+    offsets = "";
+    foreach (lines[line]) begin
+      if (seals_of(lines[line]) != 0) begin
+        offsets = {offsets, $sformatf(" %0d", sealed_cycle[lines[line]] - start)};
+        if (sealed_cycle[lines[line]] - start > latest) begin
+          latest = sealed_cycle[lines[line]] - start;
+        end
+      end
+    end
+
+    // While the merge waits, the walk takes every slot that the drain reads leave. A step's outcome is
+    // known only as the next slot issues, so each set takes two steps. Allow twice those slots, plus
+    // the register copy and the way from seal to seal beat. A walk left only its overdue steps, one in
+    // 16 slots, needs about 2,000 cycles to reach the last line.
+    bound = REGISTER_COPY + 2 * 2 * (2 * NUM_SETS + LINES) + SEAL_TO_MEDIA;
+    note($sformatf("wait_sweep: %0d of %0d lines written, at cycles%s after the interval write, bound %0d",
+                   written, LINES, offsets, bound));
+    if (written < LINES) begin
+      fail($sformatf("wait_sweep: only %0d of %0d open lines written %0d cycles after the interval started the walk, bound %0d",
+                     written, LINES, GIVE_UP, bound));
+    end else if (latest > bound) begin
+      fail($sformatf("wait_sweep: the last of %0d open lines written %0d cycles after the interval started the walk, bound %0d",
+                     LINES, latest, bound));
+    end
+    if (count_acks + count_ack_errors != 0) begin
+      fail($sformatf("wait_sweep: %0d acknowledgments, each with its release, while the readbacks were held",
+                     count_acks + count_ack_errors));
+    end
+
+    // return the readbacks
+    note("wait_sweep: readbacks returned");
+    u_media.hold(1'b0);
+    final_check();
+  endtask
+
   task automatic test_replay();
     logic [ADDR_BITS-1:0] address;
     int                   dropped;
@@ -2739,8 +2867,8 @@ module wcb_tb;
     note("out of reset, host_ready high");
 
     case (test_name)
-      "workload", "same_line", "conflict", "sweep", "replay", "stalls", "core_reset", "fab_reset", "resets", "ahb",
-      "bist", "bist_fault": started = 1'b1;
+      "workload", "same_line", "conflict", "sweep", "wait_sweep", "replay", "stalls", "core_reset", "fab_reset",
+      "resets", "ahb", "bist", "bist_fault": started = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2778,6 +2906,14 @@ module wcb_tb;
     wait (started);
     if (test_name == "sweep") begin
       test_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "wait_sweep") begin
+      test_wait_sweep();
       finish_run();
     end
   end
