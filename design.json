@@ -78,7 +78,6 @@
       "+test=same_line",
       "+test=conflict",
       "+test=sweep",
-      "+test=wait_sweep",
       "+test=replay",
       "+test=stalls",
       "+test=core_reset +sram_init=random",

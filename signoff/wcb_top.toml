@@ -102,4 +102,4 @@ gds = "build/wcb_top/final.gds"
 # sweep interval would use, which the bench's wait_sweep run times at the media write port
 [[fault]]
 patch = "tests/faults/waiting_merge_retry.patch"
-fails = "bench:run/test=wait_sweep"
+fails = "bench:run/test=sweep"

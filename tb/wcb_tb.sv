@@ -1741,6 +1741,7 @@ module wcb_tb;
     int                   written;
     string                offsets;
     bit                   fresh;
+    int                   acks_before;
 
     // Every written line keeps its verify entry while the readbacks are held, so the eviction and the
     // measured lines must fit in the table together.
@@ -1749,7 +1750,10 @@ module wcb_tb;
       fail($sformatf("wait_sweep: PARAMS gives %0d verify entries, the test needs %0d", params[7:0], LINES + 1));
       return;
     end
+    // Stop interval walks, and let one that an earlier test started run out over the empty sets.
     set_sweep_interval(0);
+    wait_cycles(1000);
+    acks_before = count_acks + count_ack_errors;
     u_media.hold(1'b1);
 
     // open lines in every tenth set
@@ -1838,9 +1842,9 @@ module wcb_tb;
       fail($sformatf("wait_sweep: the last of %0d open lines written %0d cycles after the interval started the walk, bound %0d",
                      LINES, latest, bound));
     end
-    if (count_acks + count_ack_errors != 0) begin
+    if (count_acks + count_ack_errors != acks_before) begin
       fail($sformatf("wait_sweep: %0d acknowledgments, each with its release, while the readbacks were held",
-                     count_acks + count_ack_errors));
+                     count_acks + count_ack_errors - acks_before));
     end
 
     // return the readbacks
@@ -2867,8 +2871,8 @@ module wcb_tb;
     note("out of reset, host_ready high");
 
     case (test_name)
-      "workload", "same_line", "conflict", "sweep", "wait_sweep", "replay", "stalls", "core_reset", "fab_reset",
-      "resets", "ahb", "bist", "bist_fault": started = 1'b1;
+      "workload", "same_line", "conflict", "sweep", "replay", "stalls", "core_reset", "fab_reset", "resets", "ahb",
+      "bist", "bist_fault": started = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2906,13 +2910,6 @@ module wcb_tb;
     wait (started);
     if (test_name == "sweep") begin
       test_sweep();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "wait_sweep") begin
       test_wait_sweep();
       finish_run();
     end
