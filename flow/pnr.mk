@@ -87,11 +87,12 @@ pnr_env = set -o pipefail; mkdir -p build/$(1)/logs build/$(1)/reports; \
   CLOCK_RC_LAYER=$($(1)_CLOCK_RC_LAYER) \
   UTILIZATION=$($(1)_UTILIZATION) CORE_HEIGHT=$(BANK_HEIGHT) BANK_WIDTH=$(wcb_bank_WIDTH)
 
-# Thread count of each layout stage. Global placement, the clock tree and the routers give other
-# results at other thread counts: the top's guides read -44.6 ps of setup at SS at 14 threads and
-# -61.4 ps at 4. So each stage runs at the count of the runs whose figures the project records,
-# whatever THREADS says, and a run repeats them on any machine with at least that many cores
-# (fewer only take longer). THREADS sets the sign-off command's jobs and the views' read-back.
+# Thread count of each layout stage, that of the runs whose figures the project records, whatever
+# THREADS says. The top's global placement and the bank's global route came out the same at 4
+# threads as at 7 and 6 (REL8), but the other stages were not compared, and a stage repeats its
+# figures exactly at one count on one machine. Another machine can still differ at the same count
+# (REL8's bank global route against REL7's). THREADS sets the sign-off command's jobs and the
+# views' read-back.
 wcb_bank_LAYOUT_THREADS := 6
 wcb_top_PLACE_STAGES := floorplan pdn global_place scan scan_chains placed place_func place_bist route_estimate
 wcb_top_PLACE_THREADS := 7

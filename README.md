@@ -10,7 +10,7 @@ with 25 SRAM macros, memory BIST and full scan.
 
 ![Routed and filled top level (release run REL3, layout built at commit e3286db): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status (figures at commit 52b5661 and the runs named): release 1.0 is commit cf82236, and both levels end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"), which need a new layout of both levels. The bank of the head is signed off: REL6's release run at 79519e7, on the bank that REL5 built at 7cca4fa (no later commit changes a bank stage), ends in SIGNOFF PASS with 29 groups, the lock and the outline goal included ([excerpt](runs/signoff_bank_REL6_release.txt)). The top of the head is not: REL5 has placed it (64cee33), T54 built its tree and global route (9c795f6, -53.4 ps on the guides against the -45 ps floor), and T56 routed that global route for ten iterations as a trial, which reads -74.9 ps at SS and -17.9 ps hold at FF on the extracted wires with 1,037 violations left, 715 of them in a strip between the seal collector's region and the drain queue SRAM that the tree and hold repair pack to 96%. So the top has no finished layout, and the head is not signed off at the top level. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL4 resumed", "REL5", "REL6" and "T54's and T55's detailed routes again").**
+**Status (figures from REL7 at c42a97b and REL8 at cc413e5, which the later commits change in no layout stage): release 1.0 is commit cf82236, the last finished layout of both levels, and both end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"). The head's bank is signed off: REL7's release run from a clean checkout ends in SIGNOFF PASS with 29 groups, the lock included, and REL8's whole run, a clean build on another machine, in SIGNOFF PASS with 28 (the lock not compared there) at +6.4 ps setup at SS and +2.8 ps hold at FF, where REL7's bank read +12.0 ps and +3.2 ps ([excerpt](runs/signoff_bank_REL8.txt)). The head is not signed off at the top level, and none of the five repairs has a finished top layout. REL7 routed the top with no violation (22 iterations), at -54.1 ps setup at SS and -20.2 ps hold at FF on the extracted wires, and its late ECO stopped in its thin step, which 692bc7d mends. REL8's detailed route stage read -83.4 ps on the guides, below the -45 ps floor, routed the level all the same (since 692bc7d) and read -118.5 ps on the extracted wires, on the readback inputs, whose registers the tree clocks 88 ps ahead of the mean. These misses stand in signoff/pending, and `scan_en` at the top in shift mode is not yet measured on any layout of the head. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL5", "REL6", "REL7" and "REL8").**
 
 - **Repairs after release 1.0.** Directed cases found five defects, each
   mended at its cause and each with a test that fails on release 1.0's RTL:
@@ -75,9 +75,12 @@ with 25 SRAM macros, memory BIST and full scan.
 - **Flat timing across both levels.** `make signoff`'s flat timing check on the final netlists and sign-off SPEF of REL3 (each bank copy with the bank's) meets setup and hold in every pin group, mode and corner: worst setup +14.8 ps (BIST inputs at SS), worst hold +21.2 ps (seal outputs at FF). It fails on the budget split: in seven pin groups at SS, and on the reset input at FF, the top's side of a bank pin takes more than the 444.5 ps that the bank's constraints leave it, up to 635.5 ps on the banks' reset input ([table](runs/flat_REL3.txt)). Two budget ECOs of the top (runs Y1 and Y2, off by default) brought the overruns down to five pin groups at SS, up to 522.7 ps on the merge inputs ([table](runs/flat_X6.txt)), but their layouts miss sign-off's slew limit on one pin. **Open**, below.
 - **Own checks on the final layouts.** X propagation, the scan shift through every chain of both levels (16 in the bank, 80 in the top's netlist with the banks), setup slack at the SRAM pins, the SLVT share and the chain and BIST maps pass on REL3's final layouts; each self-test fails on its broken input as it must. The project's clock slew check has no limit of its own to measure (the sign-off command's clocks group judges clock slew).
 
-Open items that the sign-off command judges stand in [signoff/pending](signoff/pending)
-(it holds no row now; its comment names the flat timing item). Open items of the exit checks that the command does not judge are listed
-under "What is closed and what is open".
+Open items stand in [signoff/pending](signoff/pending), each with its figure:
+the top's setup (`wcb_top:slack`), which the sign-off command judges, and
+under keys of their own the detailed route's floor on the top's guides
+(`wcb_top-route-floor`) and flat timing's budget split
+(`flat-timing-budget`). Other open items of the exit checks are listed under
+"What is closed and what is open".
 
 The top's final picture in runs/ is drawn from REL3's layout (`make pin-order
 layout-pictures` in REL3's checkout; the top's final layout at e3286db differs
@@ -123,7 +126,7 @@ run. Rows from the RTL at the head say so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode. At the head: bank +12.0 ps setup at SS, +3.2 ps hold at FF (SIGNOFF PASS); top not finished (tree stage -43.5 ps, global route -48.3 ps, trial route after ten iterations -74.9 ps and -17.9 ps hold, extracted) | REL3; REL6 at 79519e7; T54 and T56 at 9c795f6 |
+| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode. At the head: bank +12.0 ps setup at SS, +3.2 ps hold at FF (REL7), +6.4 ps and +2.8 ps (REL8), SIGNOFF PASS in both; top not finished (**open**): detailed route -54.1 ps setup at SS and -20.2 ps hold at FF, extracted (REL7), -118.5 ps and -19.2 ps (REL8) | REL3; REL7 at c42a97b; REL8 at cc413e5 |
 | Port registers | within 44.4 ps of the mean | bank 25.6 ps at SS; top 37.9 ps at SS, 30.5 ps at FF, 0 of 1,927 over | REL3 |
 | Clock slew | at most 60 ps | bank 47.9 ps, top 38.4 ps | REL3 |
 | Signal slew | at most 320 ps | bank 281.5 ps, top 319.8 ps, no pin over | REL3 |
@@ -132,7 +135,7 @@ run. Rows from the RTL at the head say so.
 | Sustained merges | at least 900 per kilocycle | 968 at release 1.0, 957 at the head | bench `test=workload` |
 | RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, REL3 |
 | Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 at release 1.0; at the head 7.68 x 8 = 61.4 in the bench, and with random addresses 62.2 at 8, 62.5 at 16 and 62.7 at 24 entries (64.0, 69.2 and 72.2 at release 1.0) | bench `test=workload`; `make test-retire-rate` at e1d5e02 |
-| Scan enable in shift mode | timed at 10 ns, setup and hold | at the head: bank sign-off +2,284.1 ps setup at SS, +3.2 ps hold at FF, on the extracted layout; top not finished (**open**); release 1.0 held it by case analysis and timed nothing | REL4 at e42f057; REL6 at 79519e7 |
+| Scan enable in shift mode | timed at 10 ns, setup and hold | at the head: bank sign-off +2,284.1 ps setup at SS, +3.2 ps hold at FF, on the extracted layout; top not measured on a layout of the head (**open**); release 1.0 held it by case analysis and timed nothing | REL4 at e42f057; REL6 at 79519e7 |
 | Readback port to acknowledgment | at most 5 cycles | 5 | bench, top RTL |
 | Drain read to media data beat | at most 6 cycles | 3 to 4 | bench, top RTL |
 | BIST on all 25 macros | under 30,000 cycles, flags a forced bit | 10,243 cycles; with bits forced in bank 0's mask, bank 1's tag and bank 2's data SRAM 1, flags those three only | bench `test=bist`, `test=bist_fault` |
@@ -142,7 +145,7 @@ run. Rows from the RTL at the head say so.
 | Channels between banks | at most 12 um | 10.08 um | `make floorplan-wcb_top`, run P9 |
 | Keep-out 30 x 30 um, 5 um halo, M1 to M7 | clear | clear at placement | `make check-floorplan-wcb_top` |
 | Routing layers | bank M1 to M6, top M1 to M7 | no net above them | REL3 |
-| Detailed route violations | none | 0 at both levels | REL3 |
+| Detailed route violations | none | 0 at both levels; at the head the top's detailed route 0 (REL7), 1 (REL8, left to the ECO stages) | REL3; REL7; REL8 |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | REL3 |
 | GDS and hand-off views | both levels | GDS of both filled levels (the top's with the bank merged); SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists and both abstracts, each read back in its stage; the pin order of both levels in `doc/` | REL3 |
 | Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.12% on VDD, 1.23% on VSS; bank at the head 0.70% | REL3; REL4; REL6 |
@@ -180,27 +183,17 @@ Open:
 - **New layout and sign-off of the top.** The repairs change the bank
   (sweep, drain path) and the top (BIST control, reset crossing, bank reset
   registers, drain queue) and the constraints of both levels. The bank is laid
-  out again and signed off (REL5's layout, REL6's release run). The top's
-  release 1.0 layout, views, pin order and final picture are not of the head's
-  RTL. The chain maps in `doc/` are from REL4's placement at e1d5e02; the
-  top's gains one flop with the top's own reset register at the head. The top
-  of REL5 stops ahead of a finished route: its tree, balanced on an M6 wire
-  estimate, spreads on the global route's estimate, and the media write and
-  readback port paths then miss by up to 53.4 ps on the guides (T54; T55 on an
-  M5 estimate: 47.9 ps; T55's route was lost for want of memory, so the
-  extracted comparison of the two estimates is still to be made). T56's trial
-  route of T54's guides reads -74.9 ps on the extracted wires, on request FIFO
-  clock gate enables that lose 105.6 ps to the tree, and leaves 1,037
-  violations, most in a band north of the seal collector's region that the
-  detailed placer packs with the cells it pushes out of the region (87% at
-  REL5's placement, 93% after the tree). 52b5661 blocks the region for the
-  global placer; its placement (T59) reads 43% in that band and -50.1 ps,
-  TNS -496 ps (REL5: -54.7 ps, TNS -788 ps), so the -45 ps placement target is
-  still missed by 5.1 ps on the host credit path. T59's tree stage reads
-  -3.3 ps, TNS -35 ps at SS and -1.1 ps hold at FF (T54: -43.5 ps, TNS
-  -6,142 ps); its global and detailed routes are the next runs. Until the top ends in SIGNOFF PASS,
-  with `scan_en` met in shift mode at SS and FF on its extracted layout, the
-  head is not signed off; the top's outline goal is judged in that run.
+  out again and signed off (REL7, REL8). The top's release 1.0 layout, views,
+  pin order and final picture are not of the head's RTL, and the chain maps in
+  `doc/` are from REL4's placement at e1d5e02. The head's top is placed at
+  -50.1 ps, TNS -496 ps, against the -45 ps placement target (host credit
+  paths; REL7 and REL8 alike), and its tree reads -3.3 ps (REL7) and +1.0 ps
+  (REL8). From the global route on the two machines part: REL7's guides read
+  -44.6 ps and its route -54.1 ps, REL8's -83.4 ps and -118.5 ps, so the
+  figures of one run are no promise for another machine. Until the top ends
+  in SIGNOFF PASS, with `scan_en` met in shift mode at SS and FF on its
+  extracted layout, the head is not signed off; the top's outline goal is
+  judged in that run.
 
 - **Flat timing budgets.** Flat timing across both levels meets setup and hold
   in every pin group, mode and corner, but the top's side of a bank pin takes
@@ -239,8 +232,7 @@ Open:
   limits it is the wire across the spine on the merge and drain paths, which
   only a register stage in the spine would shorten. REL5's flat timing will
   measure the head.
-  Sign-off's pending file takes only rows that name one of its own checks, so
-  this item stands here and in a comment there.
+  It stands in signoff/pending under its own key, `flat-timing-budget`.
 - **One uninterrupted release run.** REL3 was resumed across commits (see the
   status above); a `make signoff` from a clean checkout of one commit to the
   end has not been made. REL4 and REL5 started as one; REL5 was moved to
@@ -255,14 +247,33 @@ Open:
   their one reader. Their keep can go in the next RTL change.
 - Every timing figure rests on typical-only SRAM views, derated by 10%.
 
-At the head (`make check` at 7cca4fa), `signoff run --only bench,coverage,mutants`
-catches 28 of 30 mutants and 19 of 20 in control logic at the top, and 29 of 30
+At 7cca4fa, `signoff run --only bench,coverage,mutants`
+caught 28 of 30 mutants and 19 of 20 in control logic at the top, and 29 of 30
 and 16 of 20 in the bank. Commit 78b3278 answered five earlier survivors with
 stronger bench runs, and 4ccc29f one more (the sweep walk's owed-merge count,
-killed by a flush with one to six merges owed). The eight that survive change
+killed by a flush with one to six merges owed). The seven that survive change
 no port that the bench can reach, as far as the RTL has been worked through by
 hand and, for the bank's `idle`, by directed simulation of the mutant (none has
 a proof):
+
+A head merge that waits for a release issues again only after a release is
+written in its bank (specification, "Waiting miss and release"), so its free
+slots go to the sweep walk. The bench run `test=sweep` ends with a part
+(`wait_sweep` in its log) that holds the readbacks, leaves a merge of bank 1 waiting at a full set with three writes
+queued behind it, starts a walk by writing the sweep interval, and times the
+seal beats of six open lines of that bank at the media write port against a
+bound of 640 cycles (a walk of two slots per set, doubled, with the register
+copy and the seal's way to the media). The RTL writes the last one 288 cycles
+after the interval write. A merge that issues again without a release leaves
+the walk only its overdue steps, and the last line comes 2,054 cycles after
+it. The sign-off command's `faults` check plants that fault
+(`tests/faults/waiting_merge_retry.patch`, the arbiter's `release_written`
+test inverted) and needs `test=sweep` to fail, and `make ci` runs it. The
+arbiter's `release_written` stuck at 1, a survivor of the mutant run at
+7cca4fa, fails the same part in a bench built by hand with that mutant (last
+line at 2,054 cycles). With nothing queued behind the waiting merge the
+inverted test was not seen (the last line at 300 cycles against 288), so the
+run queues three writes there.
 
 | Level | Mutant | Why no port shows it |
 |---|---|---|
@@ -272,7 +283,6 @@ a proof):
 | bank | bit 1 of the line SRAMs' address inverted | line writes and line reads share that address, so every line moves to another row and comes back from it, and BIST's addresses join after it |
 | bank | control's `idle` stuck at 1 | the bank's flush-empty flag rises 3 cycles early, after a release whose way is already free or at the end of a walk, and STATUS shows EMPTY about 3 cycles sooner; no port rule fixes the cycles from an acknowledgment or from FLUSH_BUSY's fall to EMPTY, and no write is unacknowledged and no line live while EMPTY is set. The flag's own rule (Interface, Bank protocols) is inside the top, where the bench may not look |
 | bank | sweep's `starve` count reset to 8 instead of 0 | the count is cleared again on the first edge after reset, since no walk is pending then |
-| bank | arbiter's `release_written` stuck at 1 | a waiting merge retries without a release and waits again, which only takes slots; the specification sets no cycle count for a sweep that would show it |
 | bank | BIST LFSR update condition inverted | the background stays at its seed, and both write and compare data come from it, so fault-free macros pass and a stuck bit is found with any background |
 
 ## Use
@@ -320,7 +330,20 @@ release run's figures with `runs/signoff.csv`, and refuses `--release` and
 `--record` together, so a level whose figures moved gets a run with
 `SIGNOFF_FLAGS=--record` first, and its file is committed before the release
 run. The top's run reads the bank's sign-off folder, which the bank's run
-empties when it starts: never run the two at the same time (REL3). `THREADS` (default 4) sets the threads of each OpenROAD session.
+empties when it starts: never run the two at the same time (REL3).
+
+Each layout stage runs at the thread count that `flow/pnr.mk` gives it: the
+bank's at 6, the top's placement stages at 7, its tree at 8 and its later
+stages at 14, the counts of the recorded runs. A stage repeats its figures
+exactly at its count on one machine, but another machine can give other
+figures at the same count (the bank's global route in REL8 against REL7), so a
+rebuilt layout is judged by its own sign-off run, not by the figures below. `THREADS` (default 4) sets the jobs of
+the sign-off command and the threads of the views' read-back. The detailed
+route stage expects setup on the global guides within its floor (-45 ps at
+SS, 5% of the period). A level below it is routed all the same, so that its
+sign-off still runs, and the miss is written to
+`build/LEVEL/reports/route_floor.miss`, which `make signoff` prints and fails
+on. `make ROUTE_FLOOR_STOP=1` stops such a route instead.
 
 Tools: the machine's `signoff` command is the project's sign-off and only
 SIGNOFF PASS counts as signed off. The flow uses Yosys with read_slang,
