@@ -247,9 +247,9 @@ Open:
   their one reader. Their keep can go in the next RTL change.
 - Every timing figure rests on typical-only SRAM views, derated by 10%.
 
-At 7cca4fa, `signoff run --only bench,coverage,mutants`
-caught 28 of 30 mutants and 19 of 20 in control logic at the top, and 29 of 30
-and 16 of 20 in the bank. Commit 78b3278 answered five earlier survivors with
+In `make ci` at 1ade5c6, `signoff run --only bench,coverage,mutants`
+catches 28 of 30 mutants and 19 of 20 in control logic at the top, and 29 of 30
+and 17 of 20 in the bank (16 of 20 at 7cca4fa). Commit 78b3278 answered five earlier survivors with
 stronger bench runs, and 4ccc29f one more (the sweep walk's owed-merge count,
 killed by a flush with one to six merges owed). The seven that survive change
 no port that the bench can reach, as far as the RTL has been worked through by
