@@ -213,7 +213,8 @@ proc thin_tiles {block side_um limit target slack_margin hold_margin} {
     }
     # A moved cell whose origin the legalizer left in a blocked tile stays where it was put, on a
     # legal site, and is named here and counted in the summary; the fill measured below counts it
-    # where it stands.
+    # where it stands. Members of a placement region, such as the seal collector's, are held in
+    # their region by the legalizer and stay where they were when their tile is blocked.
     foreach inst $moving {
       lassign [$inst getLocation] x y
       if {[dict exists $blocked "[expr {$x / $side}] [expr {$y / $side}]"]} {
