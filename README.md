@@ -10,7 +10,7 @@ with 25 SRAM macros, memory BIST and full scan.
 
 ![Routed and filled top level (release run REL3, layout built at commit e3286db): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status (figures from REL7 at c42a97b and REL8 at cc413e5, which the later commits change in no layout stage): release 1.0 is commit cf82236, the last finished layout of both levels, and both end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"). The head's bank is signed off: REL7's release run from a clean checkout ends in SIGNOFF PASS with 29 groups, the lock included, and REL8's whole run, a clean build on another machine, in SIGNOFF PASS with 28 (the lock not compared there) at +6.4 ps setup at SS and +2.8 ps hold at FF, where REL7's bank read +12.0 ps and +3.2 ps ([excerpt](runs/signoff_bank_REL8.txt)). The head is not signed off at the top level, and none of the five repairs has a finished top layout. REL7 routed the top with no violation (22 iterations), at -54.1 ps setup at SS and -20.2 ps hold at FF on the extracted wires, and its late ECO stopped in its thin step, which 692bc7d mends. REL8's detailed route stage read -83.4 ps on the guides, below the -45 ps floor, routed the level all the same (since 692bc7d) and read -118.5 ps on the extracted wires, on the readback inputs, whose registers the tree clocks 88 ps ahead of the mean. These misses stand in signoff/pending, and `scan_en` at the top in shift mode is not yet measured on any layout of the head. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL5", "REL6", "REL7" and "REL8").**
+**Status (figures from REL7 at c42a97b and REL8 at cc413e5, which the later commits change in no layout stage): release 1.0 is commit cf82236, the last finished layout of both levels, and both end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"). The head's bank is signed off: REL7's release run from a clean checkout ends in SIGNOFF PASS with 29 groups, the lock included, and REL8's whole run, a clean build on another machine, in SIGNOFF PASS with 28 (the lock not compared there) at +6.4 ps setup at SS and +2.8 ps hold at FF, where REL7's bank read +12.0 ps and +3.2 ps ([excerpt](runs/signoff_bank_REL8.txt)). The head is not signed off at the top level, and none of the five repairs has a finished top layout. REL7 routed the top with no violation (22 iterations), at -54.1 ps setup at SS and -20.2 ps hold at FF on the extracted wires, and its late ECO stopped in its thin step, which 692bc7d mends. REL8's detailed route stage read -83.4 ps on the guides, below the -45 ps floor, routed the level all the same (since 692bc7d) and read -118.5 ps on the extracted wires, on the readback inputs, whose registers the tree clocks 88 ps ahead of the mean. REL8's ECOs then took the top to -39.3 ps setup at SS and +1.1 ps hold at FF with 39 pins over the slew limit (the flow's own reports), and its GDS and views were built, but no sign-off run of the top has been made on it. These misses stand in signoff/pending, and `scan_en` at the top in shift mode is not yet measured on any layout of the head. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL5", "REL6", "REL7" and "REL8").**
 
 - **Repairs after release 1.0.** Directed cases found five defects, each
   mended at its cause and each with a test that fails on release 1.0's RTL:
@@ -76,7 +76,8 @@ with 25 SRAM macros, memory BIST and full scan.
 - **Own checks on the final layouts.** X propagation, the scan shift through every chain of both levels (16 in the bank, 80 in the top's netlist with the banks), setup slack at the SRAM pins, the SLVT share and the chain and BIST maps pass on REL3's final layouts; each self-test fails on its broken input as it must. The project's clock slew check has no limit of its own to measure (the sign-off command's clocks group judges clock slew).
 
 Open items stand in [signoff/pending](signoff/pending), each with its figure:
-the top's setup (`wcb_top:slack`), which the sign-off command judges, and
+the top's setup and slew (`wcb_top:slack`, `wcb_top:electrical`), which the
+sign-off command judges, and
 under keys of their own the detailed route's floor on the top's guides
 (`wcb_top-route-floor`) and flat timing's budget split
 (`flat-timing-budget`). Other open items of the exit checks are listed under
@@ -126,10 +127,10 @@ run. Rows from the RTL at the head say so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode. At the head: bank +12.0 ps setup at SS, +3.2 ps hold at FF (REL7), +6.4 ps and +2.8 ps (REL8), SIGNOFF PASS in both; top not finished (**open**): detailed route -54.1 ps setup at SS and -20.2 ps hold at FF, extracted (REL7), -118.5 ps and -19.2 ps (REL8) | REL3; REL7 at c42a97b; REL8 at cc413e5 |
+| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode. At the head: bank +12.0 ps setup at SS, +3.2 ps hold at FF (REL7), +6.4 ps and +2.8 ps (REL8), SIGNOFF PASS in both; top not signed off (**open**): detailed route -54.1 ps setup at SS and -20.2 ps hold at FF, extracted (REL7), -118.5 ps and -19.2 ps (REL8); after REL8's last ECO -39.3 ps and +1.1 ps in the flow's report | REL3; REL7 at c42a97b; REL8 at cc413e5 |
 | Port registers | within 44.4 ps of the mean | bank 25.6 ps at SS; top 37.9 ps at SS, 30.5 ps at FF, 0 of 1,927 over | REL3 |
 | Clock slew | at most 60 ps | bank 47.9 ps, top 38.4 ps | REL3 |
-| Signal slew | at most 320 ps | bank 281.5 ps, top 319.8 ps, no pin over | REL3 |
+| Signal slew | at most 320 ps | bank 281.5 ps, top 319.8 ps, no pin over; at the head the top has 39 pins over after REL8's last ECO, up to 678.0 ps on the clock pin of `bank_rst_n[2]` (**open**) | REL3; REL8 |
 | Flat timing across both levels | met, with the team's bank budgets | setup and hold met in every pin group, mode and corner (worst +14.8 ps setup, +21.2 ps hold); the top's side overruns the 444.5 ps budget in 7 pin groups, up to 635.5 ps (**open**); with the budget ECOs (off by default) 5 groups, up to 522.7 ps, on a layout that misses the slew limit on one pin | X4, REL3; X6 at 840ab9d |
 | Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path at release 1.0; at the head the top reads -50.1 ps, TNS -496 ps, on the host credit path (**open**; REL5 at 64cee33: -54.7 ps, TNS -788 ps) | runs R10, T25; T59 at 52b5661; REL5 |
 | Sustained merges | at least 900 per kilocycle | 968 at release 1.0, 957 at the head | bench `test=workload` |
@@ -190,7 +191,10 @@ Open:
   paths; REL7 and REL8 alike), and its tree reads -3.3 ps (REL7) and +1.0 ps
   (REL8). From the global route on the two machines part: REL7's guides read
   -44.6 ps and its route -54.1 ps, REL8's -83.4 ps and -118.5 ps, so the
-  figures of one run are no promise for another machine. Until the top ends
+  figures of one run are no promise for another machine. REL8's ECOs end at
+  -39.3 ps setup at SS, +1.1 ps hold at FF and 39 pins over the slew limit,
+  the worst the clock pin of the bank 2 reset register (678.0 ps) and the
+  readback match registers' scan enables (up to 372.2 ps). Until the top ends
   in SIGNOFF PASS, with `scan_en` met in shift mode at SS and FF on its
   extracted layout, the head is not signed off; the top's outline goal is
   judged in that run.
@@ -237,6 +241,10 @@ Open:
   status above); a `make signoff` from a clean checkout of one commit to the
   end has not been made. REL4 and REL5 started as one; REL5 was moved to
   64cee33 for the top's placement, and a stop of the machine ends a run.
+  REL8 built both levels from a clean checkout to views (moved from c42a97b
+  to cc413e5 before the bank's detailed route) in under six hours, by hand
+  in stage order with the bank and the top's placement side by side, but the
+  top's sign-off run did not fit in the session.
 - **Readback band fill.** The band of readback input registers and their hold
   delay cells beside the north edge fills its top row to 71 to 99% after
   placement (T48). REL3's late ECO thins the fullest tiles and its whole route
