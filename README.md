@@ -10,7 +10,7 @@ with 25 SRAM macros, memory BIST and full scan.
 
 ![Routed and filled top level (release run REL3, layout built at commit e3286db): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status (figures from REL7 at c42a97b and REL8 at cc413e5, which the later commits change in no layout stage): release 1.0 is commit cf82236, the last finished layout of both levels, and both end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"). The head's bank is signed off: REL7's release run from a clean checkout ends in SIGNOFF PASS with 29 groups, the lock included, and REL8's whole run, a clean build on another machine, in SIGNOFF PASS with 28 (the lock not compared there) at +6.4 ps setup at SS and +2.8 ps hold at FF, where REL7's bank read +12.0 ps and +3.2 ps ([excerpt](runs/signoff_bank_REL8.txt)). The head is not signed off at the top level, and none of the five repairs has a finished top layout. REL7 routed the top with no violation (22 iterations), at -54.1 ps setup at SS and -20.2 ps hold at FF on the extracted wires, and its late ECO stopped in its thin step, which 692bc7d mends. REL8's detailed route stage read -83.4 ps on the guides, below the -45 ps floor, routed the level all the same (since 692bc7d) and read -118.5 ps on the extracted wires, on the readback inputs, whose registers the tree clocks 88 ps ahead of the mean. REL8's ECOs then took the top to -39.3 ps setup at SS and +1.1 ps hold at FF with 39 pins over the slew limit (the flow's own reports), and its GDS and views were built, but no sign-off run of the top has been made on it. These misses stand in signoff/pending, and `scan_en` at the top in shift mode is not yet measured on any layout of the head. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL5", "REL6", "REL7" and "REL8").**
+**Status (figures from REL7 at c42a97b and REL8 at cc413e5; the later commits change no layout stage but for one comment in the thin step): release 1.0 is commit cf82236, the last finished layout of both levels, and both end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"). The head's bank is signed off: REL7's release run from a clean checkout ends in SIGNOFF PASS with 29 groups, the lock included, and REL8's whole run, a clean build on another machine, in SIGNOFF PASS with 28 (the lock not compared there) at +6.4 ps setup at SS and +2.8 ps hold at FF, where REL7's bank read +12.0 ps and +3.2 ps ([excerpt](runs/signoff_bank_REL8.txt)). The head is not signed off at the top level, and none of the five repairs has a finished top layout. REL7 routed the top with no violation (22 iterations), at -54.1 ps setup at SS and -20.2 ps hold at FF on the extracted wires, and its late ECO stopped in its thin step, which 692bc7d mends. REL8's detailed route stage read -83.4 ps on the guides, below the -45 ps floor, routed the level all the same (since 692bc7d) and read -118.5 ps on the extracted wires, on the readback inputs, whose registers the tree clocks 88 ps ahead of the mean. REL8's ECOs then took the top to -39.3 ps setup at SS and +1.1 ps hold at FF with 39 pins over the slew limit (the flow's own reports), and its GDS and views were built, but no sign-off run of the top has been made on it. These misses stand in signoff/pending, and `scan_en` at the top in shift mode is not yet measured on any layout of the head. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL5", "REL6", "REL7" and "REL8").**
 
 - **Repairs after release 1.0.** Directed cases found five defects, each
   mended at its cause and each with a test that fails on release 1.0's RTL:
