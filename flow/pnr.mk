@@ -114,7 +114,7 @@ openroad_python = $(OPENROAD) -python -no_splash -exit -threads $(call layout_th
 # Keep every stage's database for the next run and for inspection
 .NOTINTERMEDIATE: build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/scan.odb \
   build/%/placed.odb build/%/scan_chains.txt build/%/reports/route_estimate.rpt build/%/cts.odb \
-  build/%/global_route.odb build/%/routed.odb build/%/eco.odb build/%/timing_eco.odb build/wcb_top/budget_eco.odb build/wcb_top/late_eco.odb build/%/vt_eco.odb build/%/final.odb build/%/final.def build/%/final.v build/%/views/done
+  build/%/global_route.odb build/%/routed.odb build/%/eco.odb build/%/timing_eco.odb build/wcb_top/budget_eco.odb build/wcb_top/late_eco.odb build/wcb_top/split_eco.odb build/%/vt_eco.odb build/%/final.odb build/%/final.def build/%/final.v build/%/views/done
 
 $(PNR_LEVELS:%=floorplan-%): floorplan-%: build/%/floorplan.odb
 $(PNR_LEVELS:%=pdn-%): pdn-%: build/%/pdn.odb
@@ -356,6 +356,27 @@ build/wcb_top/late_eco.odb: build/wcb_top/$(if $(budget_eco_on),budget_eco,timin
 	  THIN_SLACK=$(wcb_top_THIN_SLACK) THIN_HOLD=$(wcb_top_THIN_HOLD) \
 	  $(openroad_tcl) -log build/wcb_top/logs/late_eco.log $(PNR_SCRIPTS)/late_eco.tcl
 
+# Split ECO of the top on the late ECO's extracted wires, then a whole route again: a buffer halfway
+# along each branch of 60 um or more whose far pins reach 90% of the 320 ps slew limit in any corner,
+# clock branches with the tree's buffer; the loads of each net with more than 16 loads and such a
+# pin, and of each net of 24 loads or more on the worst path to a setup miss at SS, shared among
+# copies of its driver in bands of up to 16; and a stronger driver on the other nets with such a
+# pin. The late ECO's slew mend reads only SS and plain signal nets of 60 um or more. On REL8's late
+# ECO the sign-off run read 29 to 38 pins over the limit: the clock pin of bank_rst_n[2], 300 um from
+# its level-4 tree buffer, at 678.0 ps at SS (and a pulse width 283 ps short), and 58 readback scan
+# enables on one BUFx16f, up to 372.2 ps at FF; and setup 40.4 ps short at SS from media_wr_ready to
+# 51 media write data registers, through a BUFx24 that drove 59 multiplexers.
+wcb_top_SPLIT_SLEW_SHARE := 0.9
+wcb_top_SPLIT_GROUP := 16
+wcb_top_SPLIT_FANOUT := 24
+build/wcb_top/split_eco.odb: build/wcb_top/late_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
+    $(PNR_SCRIPTS)/split_eco.tcl $(PNR_SCRIPTS)/eco_common.tcl $(STAGE_SCRIPTS)
+	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/late_eco.spef \
+	  DRC_REPORT=build/wcb_top/reports/split_eco_drc.rpt SLEW_LIMIT=$(wcb_top_SLEW_LIMIT) \
+	  SLEW_SHARE=$(wcb_top_SPLIT_SLEW_SHARE) SLEW_LENGTH=$(wcb_top_SLEW_LENGTH) SPLIT_GROUP=$(wcb_top_SPLIT_GROUP) \
+	  SPLIT_FANOUT=$(wcb_top_SPLIT_FANOUT) ROUTE_ITERATIONS=$(wcb_top_LATE_ROUTE_ITERATIONS) \
+	  $(openroad_tcl) -log build/wcb_top/logs/split_eco.log $(PNR_SCRIPTS)/split_eco.tcl
+
 # Threshold-voltage ECO of the last setup misses: the cells of each path within the level's margin
 # move to a faster flavour of the same layout, which changes no wire. The bank's second timing ECO
 # left one path 1.9 ps short (run E2); 13 cells closed it to +10.3 ps.
@@ -365,7 +386,7 @@ build/%/vt_eco.odb: build/%/timing_eco.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(
 	  VT_MARGIN=$($*_VT_MARGIN) \
 	  $(openroad_tcl) -log build/$*/logs/vt_eco.log $(PNR_SCRIPTS)/vt_eco.tcl
 
-# The top's follows its late ECO, and keeps the hold margin at each swap, since its setup misses run
+# The top's follows its split ECO, and keeps the hold margin at each swap, since its setup misses run
 # through hold delay cells and port registers that the bank's form of the stage would swap
 # unchecked. On T37's late ECO database 29 swaps (HB4 delay cells to L, input buffers to SL) took
 # setup from -5.1 ps to +3.6 ps at SS with hold unchanged at +1.0 ps at FF. The register that ends a
@@ -381,9 +402,9 @@ build/%/vt_eco.odb: build/%/timing_eco.odb flow/sdc/%_func.sdc flow/sdc/%.sdc $(
 # took the worst budget slack only from -121.4 ps to -106.5 ps (run Y2).
 wcb_top_VT_MARGIN := 3
 wcb_top_VT_HOLD_MARGIN := 3
-build/wcb_top/vt_eco.odb: build/wcb_top/late_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
+build/wcb_top/vt_eco.odb: build/wcb_top/split_eco.odb flow/sdc/wcb_top_func.sdc flow/sdc/wcb_top.sdc \
     $(PNR_SCRIPTS)/vt_hold_eco.tcl $(STAGE_SCRIPTS) $(if $(budget_eco_on),build/wcb_top/budget/wcb_bank_SS.lib)
-	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/late_eco.spef \
+	$(call pnr_env,wcb_top) INPUT=$< SDC=flow/sdc/wcb_top_func.sdc OUTPUT=$@ SPEF=build/wcb_top/split_eco.spef \
 	  $(if $(budget_eco_on),BANK_LIB=build/wcb_top/budget/wcb_bank_SS.lib) \
 	  VT_MARGIN=$(wcb_top_VT_MARGIN) VT_HOLD_MARGIN=$(wcb_top_VT_HOLD_MARGIN) \
 	  $(openroad_tcl) -log build/wcb_top/logs/vt_eco.log $(PNR_SCRIPTS)/vt_hold_eco.tcl
