@@ -15,21 +15,21 @@ wcb_bank,setup_slack_ns,0.011951
 wcb_bank,synth_cells,42329
 wcb_bank,timed_endpoints,66661
 wcb_bank,wire_length_um,413982
-wcb_top,bench_cycles,28758
-wcb_top,bench_merges_per_kcycle,968
-wcb_top,bench_retire_cycles_per_line,7.92
+wcb_top,bench_cycles,28443
+wcb_top,bench_merges_per_kcycle,957
+wcb_top,bench_retire_cycles_per_line,7.68
 wcb_top,bench_verify_entries,8
-wcb_top,cell_area_um2,6836.84
-wcb_top,core_area_um2,173831
-wcb_top,die_area_um2,174102
-wcb_top,excepted_endpoints,776
-wcb_top,exceptions,16
-wcb_top,hold_slack_ns,0.003581
+wcb_top,cell_area_um2,6751.4
+wcb_top,core_area_um2,177419
+wcb_top,die_area_um2,177695
+wcb_top,excepted_endpoints,15014
+wcb_top,exceptions,15
+wcb_top,hold_slack_ns,0.001026
 wcb_top,max_delays_ns,10.8889
 wcb_top,period_ns,0.8889
-wcb_top,power_mw,224.695
-wcb_top,retire_entry_cycles,63.36
-wcb_top,setup_slack_ns,0.003792
-wcb_top,synth_cells,29254
-wcb_top,timed_endpoints,52960
-wcb_top,wire_length_um,1.01438e+06
+wcb_top,power_mw,224.802
+wcb_top,retire_entry_cycles,61.44
+wcb_top,setup_slack_ns,-0.040351
+wcb_top,synth_cells,29445
+wcb_top,timed_endpoints,60331
+wcb_top,wire_length_um,1.03133e+06
