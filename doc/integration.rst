@@ -347,21 +347,25 @@ Open items
 Both levels end in SIGNOFF PASS with the release bars in the release run REL3
 of ``runs/runs.rst`` at commit cf82236, release 1.0: setup and hold in every
 mode at SS, TT and FF, the port window and clock slew, the slew limit,
-routing, LVS, DRC and static IR drop. These items stay open:
+routing, LVS, DRC and static IR drop. The RTL and constraints after release
+1.0 carry five repairs (the BIST start, the flush of a waiting write, the core
+reset crossing into the AHB slave, the drain rate at 16 and 24 verify entries
+and the timing of ``scan_en`` in shift mode), which this document describes.
+On that RTL the bank ends in SIGNOFF PASS with the release bars (REL8's
+layout), and the top's layout (REL9), whose views, pin order and chain maps
+``doc/`` and the build give, ends in SIGNOFF OPEN. These items stay open:
 
-* The RTL and constraints after release 1.0 carry five repairs (the BIST
-  start, the flush of a waiting write, the core reset crossing into the AHB
-  slave, the drain rate at 16 and 24 verify entries and the timing of
-  ``scan_en`` in shift mode), which this document describes. Their layout and
-  sign-off at both levels have not ended, so the figures, chain maps, pin
-  order and views of release 1.0 are not yet those of this RTL.
-
+* The top misses setup by 34.0 ps at SS from ``media_wr_ready`` to 59 media
+  write data registers, the clock slew limit at one reset register's clock
+  pin (122.3 ps at TT against 60 ps) and the signal slew limit at one host
+  data register input (322.7 ps against 320 ps). ``scan_en`` is met in shift
+  mode at SS and FF at both levels.
 * Flat timing across both levels meets setup and hold in every pin group,
   but the block's side of the bank pins overruns the half period that the
   bank's constraints leave it, in seven pin groups (up to 635.5 ps at SS on
   the banks' reset input), while the bank's side takes less than its half.
-  The block's own timing is met by sign-off and by flat timing alike; the
-  bank's budgets just do not describe this top, so a later change to either
+  On release 1.0 the block's own timing is met by sign-off and by flat
+  timing alike; the bank's budgets just do not describe this top, so a later change to either
   level must be timed flat. Two budget ECOs of the top, off by default,
   bring the overrun down to five pin groups (at most 522.7 ps), on layouts
   that are not signed off.

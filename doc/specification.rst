@@ -803,8 +803,8 @@ Die and spine
 
 The four banks stand in two columns on either side of a north-south spine of
 top logic. The copies are mirrored so that each bank's spine edge faces the
-spine. The sizes below are those of ``make place-wcb_top`` in run REL5 (commit
-7cca4fa).
+spine. The sizes below are those of ``make place-wcb_top`` in run REL8 (commit
+cc413e5), the placement under the top's layout of run REL9.
 
 ============= ============= ===================================================
 Region        Size (um)     Contents
@@ -1066,8 +1066,9 @@ one row at each edge), so 53% utilization needs a core (6,503 + 7,876 + 75) /
 (0.53 x 172.26) = 158.3 um wide. With the width rounded up to the M5 pitch and
 the edge sites added, the bank is 158.652 x 172.8 um = 27,415 um2 at 52.9%
 (``make floorplan-wcb_bank``), and the placed bank reports 54% (``make
-place-wcb_bank``), both in run REL5 (commit 7cca4fa). The top around four such
-banks is 427.356 x 415.8 um = 177,694 um2. The height is set by the two stacked data SRAMs (168 um)
+place-wcb_bank``), both in run REL8 (commit cc413e5), whose bank is the one
+signed off. The top around four such banks is 427.356 x 415.8 um =
+177,694.6 um2, which the sign-off run of REL9's top reads as 177,695 um2. The height is set by the two stacked data SRAMs (168 um)
 with a margin of 4.8 um.
 
 Pins on the spine edge

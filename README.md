@@ -8,9 +8,9 @@ acknowledged. It is implemented in ASAP7 at 1.125 GHz as the top level
 `wcb_top` and the partition `wcb_bank`, placed four times from one abstract,
 with 25 SRAM macros, memory BIST and full scan.
 
-![Routed and filled top level (release run REL3, layout built at commit e3286db): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
+![Routed and filled top level of the head (run REL9, layout built by the flow of 69d670b): four bank abstracts beside the 110 um spine, drain-queue SRAM at the north end, corner keep-out at the south-west](runs/wcb_top_final.png)
 
-**Status (figures from REL7 at c42a97b and REL8 at cc413e5; the later commits change no layout stage but for one comment in the thin step): release 1.0 is commit cf82236, the last finished layout of both levels, and both end in SIGNOFF PASS with the release bars there (release run REL3). The RTL and constraints at the head differ from release 1.0 by five repairs (below, "Repairs after release 1.0"). The head's bank is signed off: REL7's release run from a clean checkout ends in SIGNOFF PASS with 29 groups, the lock included, and REL8's whole run, a clean build on another machine, in SIGNOFF PASS with 28 (the lock not compared there) at +6.4 ps setup at SS and +2.8 ps hold at FF, where REL7's bank read +12.0 ps and +3.2 ps ([excerpt](runs/signoff_bank_REL8.txt)). The head is not signed off at the top level, and none of the five repairs has a finished top layout. REL7 routed the top with no violation (22 iterations), at -54.1 ps setup at SS and -20.2 ps hold at FF on the extracted wires, and its late ECO stopped in its thin step, which 692bc7d mends. REL8's detailed route stage read -83.4 ps on the guides, below the -45 ps floor, routed the level all the same (since 692bc7d) and read -118.5 ps on the extracted wires, on the readback inputs, whose registers the tree clocks 88 ps ahead of the mean. REL8's ECOs then took the top to -39.3 ps setup at SS and +1.1 ps hold at FF with 39 pins over the slew limit (the flow's own reports), and its GDS and views were built, but no sign-off run of the top has been made on it. These misses stand in signoff/pending, and `scan_en` at the top in shift mode is not yet measured on any layout of the head. Every layout figure below is from release 1.0 (REL3) unless a row says otherwise ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL5", "REL6", "REL7" and "REL8").**
+**Status (figures from the sign-off runs at b2bdf41: the top's layout is REL9's, built by the flow of 69d670b, and the bank's is REL8's; the commits after 69d670b change no layout stage): the head is not signed off at the top level. Release 1.0 (commit cf82236) is still the last layout of both levels that ends in SIGNOFF PASS (release run REL3); the RTL and constraints at the head differ from it by five repairs (below, "Repairs after release 1.0"), and their tests pass at 8, 16 and 24 verify entries (runs/runs.rst, "REL9"). The head's bank is signed off: its release run on REL8's layout ends in SIGNOFF PASS with 29 groups and the lock, at +6.4 ps setup at SS and +2.8 ps hold at FF, with `scan_en` in shift mode at +2,264.4 ps setup at SS ([excerpt](runs/signoff_bank_REL8_release.txt)). The head's top is laid out through route, ECO, fill, GDS and views (REL9: REL8's layout through its late ECO, then the split ECO and the threshold-voltage ECO), and its whole sign-off run ends in SIGNOFF OPEN with 27 groups passed and three open, each listed in signoff/pending with its figure ([excerpt](runs/signoff_top_REL9.txt)): setup -34.0 ps at SS from `media_wr_ready` to 59 media write data registers; the clock slew at `bank_rst_n[2]`'s clock pin, 122.3 ps at TT against 60 ps; and one pin at 322.7 ps against the 320 ps slew limit. Hold (+2.3 ps at FF), the port window, LVS, DRC, routing, IR drop and the outline pass, and `scan_en` is met in shift mode at the top (+1,780.6 ps setup at SS, +2,882.8 ps at FF, shift hold +2.3 ps or more at FF). The earlier run on REL8's layout ended in SIGNOFF FAIL ([excerpt](runs/signoff_top_REL8.txt)). Layout figures below are from release 1.0 (REL3) unless a row names another run ([runs/runs.rst](runs/runs.rst), sections "REL3 at e3286db", "REL3 at cf82236", "Repairs after release 1.0", "REL5" to "REL8" and "REL9").**
 
 - **Repairs after release 1.0.** Directed cases found five defects, each
   mended at its cause and each with a test that fails on release 1.0's RTL:
@@ -76,19 +76,18 @@ with 25 SRAM macros, memory BIST and full scan.
 - **Own checks on the final layouts.** X propagation, the scan shift through every chain of both levels (16 in the bank, 80 in the top's netlist with the banks), setup slack at the SRAM pins, the SLVT share and the chain and BIST maps pass on REL3's final layouts; each self-test fails on its broken input as it must. The project's clock slew check has no limit of its own to measure (the sign-off command's clocks group judges clock slew).
 
 Open items stand in [signoff/pending](signoff/pending), each with its figure:
-the top's setup and slew (`wcb_top:slack`, `wcb_top:electrical`), which the
-sign-off command judges, and
+the top's setup, clock slew and signal slew (`wcb_top:slack`, `wcb_top:clocks`,
+`wcb_top:electrical`), which the sign-off command judges, and
 under keys of their own the detailed route's floor on the top's guides
 (`wcb_top-route-floor`) and flat timing's budget split
 (`flat-timing-budget`). Other open items of the exit checks are listed under
 "What is closed and what is open".
 
-The top's final picture in runs/ is drawn from REL3's layout (`make pin-order
-layout-pictures` in REL3's checkout; the top's final layout at e3286db differs
-from 0bdc90b's by two cell swaps, and the redrawn pictures are the same). The
-bank's pictures and the top's placement and congestion pictures are drawn from
-REL5 (the bank at 7cca4fa, the top placed at 64cee33). Bench
-and coverage figures come from the sign-off runs of REL3, and `make ci` runs
+The pictures in runs/ are drawn from the head's layouts (`make pin-order chain-maps
+layout-pictures` on REL9's build folder): the bank's from REL8's bank, the top's final
+picture from REL9's top and its placement and congestion pictures from REL8's placement;
+the pin order of both levels and the chain maps in `doc/` come from the same layouts. Bench
+and coverage figures come from the sign-off runs at b2bdf41, and `make ci` runs
 bench, coverage and mutants on every commit.
 
 ## RTL freeze
@@ -127,34 +126,34 @@ run. Rows from the RTL at the head say so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode. At the head: bank +12.0 ps setup at SS, +3.2 ps hold at FF (REL7), +6.4 ps and +2.8 ps (REL8), SIGNOFF PASS in both; top not signed off (**open**): detailed route -54.1 ps setup at SS and -20.2 ps hold at FF, extracted (REL7), -118.5 ps and -19.2 ps (REL8); after REL8's last ECO -39.3 ps and +1.1 ps in the flow's report | REL3; REL7 at c42a97b; REL8 at cc413e5 |
-| Port registers | within 44.4 ps of the mean | bank 25.6 ps at SS; top 37.9 ps at SS, 30.5 ps at FF, 0 of 1,927 over | REL3 |
-| Clock slew | at most 60 ps | bank 47.9 ps, top 38.4 ps | REL3 |
-| Signal slew | at most 320 ps | bank 281.5 ps, top 319.8 ps, no pin over; at the head the top has 39 pins over after REL8's last ECO, up to 678.0 ps on the clock pin of `bank_rst_n[2]` (**open**) | REL3; REL8 |
+| Core clock, func and bist | 888.9 ps | bank +4.9 ps setup at SS, +4.7 ps hold at FF; top +3.8 ps setup at SS, +3.6 ps hold at FF, +5.5 ps hold at TT, in every mode. At the head: bank +6.4 ps setup at SS, +2.8 ps hold at FF, SIGNOFF PASS with the release bars (REL8's bank; REL7's +12.0 ps and +3.2 ps); top -34.0 ps setup at SS (**open**: 59 media write data registers after `media_wr_ready`, whose beat clock arrives 64.6 ps ahead of the input budget's edge), +2.3 ps hold at FF (REL9); REL8's top -40.4 ps | REL3; sign-off runs at b2bdf41 (REL8's bank, REL9's top) |
+| Port registers | within 44.4 ps of the mean | bank 25.6 ps at SS; top 37.9 ps at SS, 30.5 ps at FF, 0 of 1,927 over; at the head the top 44.0 ps at SS, 31.6 ps at FF, 0 of 1,927 over | REL3; REL9 |
+| Clock slew | at most 60 ps | bank 47.9 ps, top 38.4 ps; at the head the top has 3 pins over, up to 122.3 ps at TT on the clock pin of `bank_rst_n[2]` (**open**; REL8 670.8 ps) | REL3; REL9 |
+| Signal slew | at most 320 ps | bank 281.5 ps, top 319.8 ps, no pin over; at the head the top has 1 pin over, `u_host_if.ing_data[265]` D at 322.7 ps at SS (**open**; REL8's sign-off 38 pins, up to 678.0 ps) | REL3; REL9 |
 | Flat timing across both levels | met, with the team's bank budgets | setup and hold met in every pin group, mode and corner (worst +14.8 ps setup, +21.2 ps hold); the top's side overruns the 444.5 ps budget in 7 pin groups, up to 635.5 ps (**open**); with the budget ECOs (off by default) 5 groups, up to 522.7 ps, on a layout that misses the slew limit on one pin | X4, REL3; X6 at 840ab9d |
 | Setup slack at placement | no worse than -45 ps | bank +5.4 ps by the placement repair of R10; top -41.1 ps on the host credit path at release 1.0; at the head the top reads -50.1 ps, TNS -496 ps, on the host credit path (**open**; REL5 at 64cee33: -54.7 ps, TNS -788 ps) | runs R10, T25; T59 at 52b5661; REL5 |
 | Sustained merges | at least 900 per kilocycle | 968 at release 1.0, 957 at the head | bench `test=workload` |
-| RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; run in CI | `make ci`, REL3 |
+| RTL coverage by the bench | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100%; at the head top 99.5% and 99.5%, bank 100% and 100%; run in CI | `make ci`, REL3; sign-off runs at b2bdf41 |
 | Retire rate x verify entries | at most 64 | 7.92 x 8 = 63.36 at release 1.0; at the head 7.68 x 8 = 61.4 in the bench, and with random addresses 62.2 at 8, 62.5 at 16 and 62.7 at 24 entries (64.0, 69.2 and 72.2 at release 1.0) | bench `test=workload`; `make test-retire-rate` at e1d5e02 |
-| Scan enable in shift mode | timed at 10 ns, setup and hold | at the head: bank sign-off +2,284.1 ps setup at SS, +3.2 ps hold at FF, on the extracted layout; top not measured on a layout of the head (**open**); release 1.0 held it by case analysis and timed nothing | REL4 at e42f057; REL6 at 79519e7 |
+| Scan enable in shift mode | timed at 10 ns, setup and hold | at the head, on the extracted layouts: bank +2,264.4 ps setup at SS, +3,057.9 ps at FF, shift hold +2.8 ps or more at FF; top +1,780.6 ps at SS, +2,882.8 ps at FF, shift hold +2.3 ps or more at FF; release 1.0 held it by case analysis and timed nothing | sign-off runs at b2bdf41 (REL8's bank, REL9's top) |
 | Readback port to acknowledgment | at most 5 cycles | 5 | bench, top RTL |
 | Drain read to media data beat | at most 6 cycles | 3 to 4 | bench, top RTL |
 | BIST on all 25 macros | under 30,000 cycles, flags a forced bit | 10,243 cycles; with bits forced in bank 0's mask, bank 1's tag and bank 2's data SRAM 1, flags those three only | bench `test=bist`, `test=bist_fault` |
-| Scan chains | at most 700 flops, one level and clock each | bank 16 chains of 511 or 512, top 15 of 464 or 465 on `clk_core` and 1 of 109 on `clk_fab`; every chain shifts as mapped on the final netlists. At the head (REL4's scan stages): bank 552 or 553, top 467 or 468 and 111 | [chain maps](doc/), REL3's own checks; REL4 |
-| Bank starting utilization | 53% | 52.9% at the head (158.652 um wide), 54% placed | `make check-floorplan-wcb_bank`; REL5 at 7cca4fa |
-| Outline at RTL freeze | bank at most 27,416 um2, top at most 177,695 um2 (53% starting utilization of the head's netlist) | 27,415 um2 (158.652 x 172.8 um) and 177,694 um2 (427.356 x 415.8 um) at the head; release 1.0 had 26,669 um2 and 174,102 um2 against its own netlist's limits | REL5 at 7cca4fa; REL3 |
+| Scan chains | at most 700 flops, one level and clock each | bank 16 chains of 511 or 512, top 15 of 464 or 465 on `clk_core` and 1 of 109 on `clk_fab`; every chain shifts as mapped on the final netlists. At the head (REL8's scan stages): bank 552 or 553, top 467 or 468 and 111 | [chain maps](doc/), REL3's own checks; REL8 |
+| Bank starting utilization | 53% | 52.9% at the head (158.652 um wide), 54% placed | `make floorplan-wcb_bank place-wcb_bank` in REL8 at cc413e5 |
+| Outline at RTL freeze | bank at most 27,416 um2, top at most 177,695 um2 (53% starting utilization of the head's netlist) | 27,415 um2 (158.652 x 172.8 um) and 177,695 um2 (427.356 x 415.8 um) at the head, both within their goals in the sign-off runs; release 1.0 had 26,669 um2 and 174,102 um2 against its own netlist's limits | sign-off runs at b2bdf41; REL3 |
 | Channels between banks | at most 12 um | 10.08 um | `make floorplan-wcb_top`, run P9 |
 | Keep-out 30 x 30 um, 5 um halo, M1 to M7 | clear | clear at placement | `make check-floorplan-wcb_top` |
 | Routing layers | bank M1 to M6, top M1 to M7 | no net above them | REL3 |
-| Detailed route violations | none | 0 at both levels; at the head the top's detailed route 0 (REL7), 1 (REL8, left to the ECO stages) | REL3; REL7; REL8 |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | REL3 |
-| GDS and hand-off views | both levels | GDS of both filled levels (the top's with the bank merged); SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists and both abstracts, each read back in its stage; the pin order of both levels in `doc/` | REL3 |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.12% on VDD, 1.23% on VSS; bank at the head 0.70% | REL3; REL4; REL6 |
-| Power at sign-off's corner | reported | bank 48.2 mW; top 224.7 mW with the four banks; bank at the head 48.5 mW | REL3; REL4; REL6 |
+| Detailed route violations | none | 0 at both levels; at the head 0 at both levels after the ECO stages (the top's detailed route left 1 in REL8, which the whole reroutes took up) | REL3; REL8; REL9 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels, at release 1.0 and at the head | REL3; sign-off runs at b2bdf41 |
+| GDS and hand-off views | both levels | GDS of both filled levels (the top's with the bank merged); SPEF and Liberty at SS, TT and FF with the extracted wires, SDC by mode, netlists and both abstracts, each read back in its stage; the pin order of both levels in `doc/`; at the head the same for REL8's bank and REL9's top | REL3; REL8; REL9 |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.82% on VDD, 0.60% on VSS; top 1.12% on VDD, 1.23% on VSS; at the head bank 0.70% and 0.68%, top 1.71% on VDD and 1.47% on VSS | REL3; sign-off runs at b2bdf41 |
+| Power at sign-off's corner | reported | bank 48.2 mW; top 224.7 mW with the four banks; at the head bank 48.5 mW, top 224.9 mW | REL3; sign-off runs at b2bdf41 |
 | SLVT share | at most 35% | bank 1.0% (507 of 49,944 cells); top 1.8% outside the banks, 1.2% with them (2,798 of 242,657) | REL3's own checks |
 | Cells, bank (planned 26,000) | estimate | 39,752 synthesized, 49,944 placed in the final layout; 42,329 synthesized and 52,852 placed at the head | REL3; REL4 |
 | Cells, top (planned 17,000) | estimate | 29,254 synthesized, 42,881 placed in the final layout outside the banks; 29,455 synthesized at the head | REL3; `make synth` at e1d5e02 |
-| Sign-off | SIGNOFF PASS at both levels | release 1.0: bank and top SIGNOFF PASS with the release bars at cf82236; the head: the bank SIGNOFF PASS with the release bars (29 groups), the top has no finished layout (**open**) | REL3; REL6 at 79519e7 |
+| Sign-off | SIGNOFF PASS at both levels | release 1.0: bank and top SIGNOFF PASS with the release bars at cf82236; the head: the bank SIGNOFF PASS with the release bars (29 groups, REL8's layout), the top SIGNOFF OPEN with slack, clocks and electrical open (**open**, REL9's layout) | REL3; sign-off runs at b2bdf41 |
 
 The planned cell counts do not hold. The bank holds about 8,200 flops, 4,268 of
 them in its six-line input queue, and the top about 7,200 at eight verify
@@ -174,30 +173,37 @@ RTL, the twelve-run bench (all pass, with random values on the idle host and
 readback ports) with the retire goal met, the mutants of both levels, coverage
 in CI, constraints by mode for both levels, and the own checks listed below
 with their self-tests. Both levels are built to GDS and hand-off views by the
-committed flow. The bank ends in SIGNOFF PASS with the release bars in REL3;
-so does the top (its release run at cf82236). The five repairs after release
-1.0 are in the RTL and constraints with their tests, and `make ci` runs those
-tests.
+committed flow. At release 1.0 (cf82236) both levels end in SIGNOFF PASS with
+the release bars (REL3). At the head the bank ends in SIGNOFF PASS with the
+release bars (REL8's layout, run at b2bdf41). The five repairs after release
+1.0 are in the RTL and constraints with their tests, which pass at 8, 16 and
+24 verify entries, and `make ci` runs those tests at 8 (the retire rate at all
+three).
 
 Open:
 
-- **New layout and sign-off of the top.** The repairs change the bank
-  (sweep, drain path) and the top (BIST control, reset crossing, bank reset
-  registers, drain queue) and the constraints of both levels. The bank is laid
-  out again and signed off (REL7, REL8). The top's release 1.0 layout, views,
-  pin order and final picture are not of the head's RTL, and the chain maps in
-  `doc/` are from REL4's placement at e1d5e02. The head's top is placed at
-  -50.1 ps, TNS -496 ps, against the -45 ps placement target (host credit
-  paths; REL7 and REL8 alike), and its tree reads -3.3 ps (REL7) and +1.0 ps
-  (REL8). From the global route on the two machines part: REL7's guides read
-  -44.6 ps and its route -54.1 ps, REL8's -83.4 ps and -118.5 ps, so the
-  figures of one run are no promise for another machine. REL8's ECOs end at
-  -39.3 ps setup at SS, +1.1 ps hold at FF and 39 pins over the slew limit,
-  the worst the clock pin of the bank 2 reset register (678.0 ps) and the
-  readback match registers' scan enables (up to 372.2 ps). Until the top ends
-  in SIGNOFF PASS, with `scan_en` met in shift mode at SS and FF on its
-  extracted layout, the head is not signed off; the top's outline goal is
-  judged in that run.
+- **Sign-off of the top.** The head's top is laid out to GDS and views (REL9)
+  and its sign-off run ends in SIGNOFF OPEN on three groups, with the
+  figures of signoff/pending. Setup misses by 34.0 ps at SS at 59 media write
+  data registers: their path from `media_wr_ready` has 354 ps of logic and
+  wire after the 445 ps input budget, and their gated beat clock arrives
+  64.6 ps ahead of the edge that the budget counts from. Three ECOs have
+  been run at it on the routed layout: the late ECO's port window and delay
+  cells (REL8, -49.1 ps in the flow's report), the threshold-voltage ECO
+  (REL8, -40.4 ps at sign-off) and the split ECO that copies the drivers of
+  crowded nets on the missing paths (REL9, -34.0 ps at sign-off); upsizing
+  the small buffers left on those paths reads -24.7 ps in a timing session
+  without routing. What limits it is the beat clock's early arrival, which
+  the tree stage builds. The clock pin of `bank_rst_n[2]` stands 300 um from
+  the level-4 tree buffer that the tree stage hung it on; the split ECO's
+  buffer halfway along that branch took its slew from 670.8 ps to 122.3 ps,
+  against the 60 ps clock limit. One host data register input reads 322.7 ps
+  against the 320 ps slew limit after the split ECO's whole route. The top
+  is placed at -50.1 ps, TNS -496 ps, against the -45 ps placement target
+  (host credit paths), and its guides read -83.4 ps at REL8's detailed route
+  (REL7 -44.6 ps on another machine), so the figures of one run are no
+  promise for another machine. `scan_en` is met in shift mode at SS and FF
+  at both levels, and the outline goals pass.
 
 - **Flat timing budgets.** Flat timing across both levels meets setup and hold
   in every pin group, mode and corner, but the top's side of a bank pin takes
@@ -243,8 +249,8 @@ Open:
   64cee33 for the top's placement, and a stop of the machine ends a run.
   REL8 built both levels from a clean checkout to views (moved from c42a97b
   to cc413e5 before the bank's detailed route) in under six hours, by hand
-  in stage order with the bank and the top's placement side by side, but the
-  top's sign-off run did not fit in the session.
+  in stage order with the bank and the top's placement side by side; REL9
+  redid the top from its split ECO on at 69d670b.
 - **Readback band fill.** The band of readback input registers and their hold
   delay cells beside the north edge fills its top row to 71 to 99% after
   placement (T48). REL3's late ECO thins the fullest tiles and its whole route
@@ -320,7 +326,10 @@ Other targets: `make place-LEVEL` (through detailed placement),
 the last violations, the timing ECO on the extracted wires with a whole
 reroute, at the top a late ECO that delays the clock leaves of early port registers, buffers
 long wires by their extracted slew, mends the last hold and setup misses and moves logic cells
-with slack to spare out of the fullest tiles, with another whole reroute, the threshold-voltage ECO of the last setup misses, at the top with a hold check, fill
+with slack to spare out of the fullest tiles, with another whole reroute, at the top a split ECO that
+buffers long branches whose far pins near the slew limit at any corner, clock branches too, and
+shares the loads of crowded nets among copies of their drivers, with another whole reroute, the
+threshold-voltage ECO of the last setup misses, at the top with a hold check, fill
 and GDS), `make views-LEVEL` (the hand-off views of a
 finished level, one session a corner: SPEF and Liberty at SS, TT and FF, the
 netlist, the GDS, plain SDC of each mode and the level's abstract, each read
